@@ -1,0 +1,162 @@
+# BUCKIE-TXEQ implementation flow. One level at a time: make LEVEL=txeq_tile place
+
+LEVEL ?= txeq_tile
+THREADS ?= 4
+CORNER ?= SS
+
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+# Platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_FLAVOURS ?= LVT RVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+SC_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+corner_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIB_FILES = $(call corner_libs,$(CORNER))
+
+# DFFHQx4 and the other flops without a scan twin are barred, so that every flop can be swapped.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+# Level settings, then the tool commands
+MACRO_LEFS :=
+MACRO_LIBS :=
+SCAN_CHAINS := 0
+TAPS_TCL :=
+PRE_PLACE_TCL :=
+POST_PLACE_TCL :=
+include flow/$(LEVEL)/config.mk
+include tools/flow.mk
+
+export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
+export DESIGN_TOP MACRO_LEFS MACRO_LIBS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
+export FLOW_SDC := $(BUILD)/flow.sdc
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on a change of
+# content and never on a mere change of date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stage timer
+timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); $(2) || exit 1; \
+  echo $$(( $$(date +%s) - start )) > $(LOGS)/$(1).seconds
+
+MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
+COMMON := flow/common/setup.tcl $(MAKE_FILES)
+
+.PHONY: all synth floorplan place cts route finish ci early check views picture clean-level FORCE
+all: finish
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb
+
+# Constraints for the layout steps
+# The scan enable is left free here so that shift paths get hold repair and scan_en gets a buffer
+# tree. The sign-off modes hold it by case analysis.
+$(FLOW_SDC): $(SDC_FUNC)
+	@mkdir -p $(BUILD)
+	grep -v '^set_case_analysis' $< > $@
+
+# Synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(MAKE_FILES),$(DESIGN_TOP) $(LIB_FILES) $(DONT_USE_CELLS) $(BLACKBOXES) $(SYNTH_EFFORT) $(SYNTH_AIM) $(LEAK_PRICE))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	$(call timed,synth,$(run_synthesis))
+
+# Floorplan, scan swap, pins, taps and power grid
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FLOW_SDC) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+  $(FLOORPLAN_TCL) $(TAPS_TCL) $(PINS_TCL) $(PDN_TCL) $(COMMON)
+$(STAMPS)/floorplan.sha: $(BUILD)/synth.v $(FLOW_SDC) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(UTILIZATION) $(LIB_FILES))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call timed,floorplan,$(call run_layout,floorplan,flow/common/floorplan.tcl))
+
+# Placement: fixed registers, global placement, scan stitch, repair and legalisation
+PLACE_INPUTS := $(BUILD)/floorplan.odb $(FLOW_SDC) flow/common/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/report.tcl $(PRE_PLACE_TCL) $(POST_PLACE_TCL) $(COMMON)
+$(STAMPS)/place.sha: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_CHAINS))
+
+$(BUILD)/place.odb: $(STAMPS)/place.sha
+	$(call timed,place,$(call run_layout,place,flow/common/place.tcl))
+
+# Clock tree
+CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl flow/common/report.tcl $(COMMON)
+$(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(call timed,cts,$(call run_layout,cts,flow/common/cts.tcl))
+
+# Routing
+ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/common/route.tcl flow/common/report.tcl $(COMMON)
+$(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),)
+
+$(BUILD)/route.odb: $(STAMPS)/route.sha
+	$(call timed,route,$(call run_layout,route,flow/common/route.tcl))
+
+# Fill and final database
+FINISH_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/report.tcl $(COMMON)
+$(STAMPS)/finish.sha: $(BUILD)/route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS),)
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	$(call timed,finish,$(call run_layout,finish,flow/common/finish.tcl))
+
+$(BUILD)/%.def: $(BUILD)/%.odb
+	@test -f $@
+
+# Views for the level above
+# The timing view is written from constraints without set_driving_cell, and one corner a session.
+VIEW_STAGE ?= place
+VIEW_CORNERS ?= SS TT FF
+$(BUILD)/views/view.sdc: $(FLOW_SDC)
+	@mkdir -p $(BUILD)/views
+	grep -v 'set_driving_cell' $< > $@
+
+views: $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/views/view.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  $(MAKE) --no-print-directory view-$(corner) VIEW_CORNER=$(corner) &&) true
+
+view-%:
+	$(call timed,view_$*,VIEW_SDC=$(BUILD)/views/view.sdc VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*)" $(call run_layout,view_$*,flow/common/views.tcl))
+
+# Layout picture
+picture: $(BUILD)/$(VIEW_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $(BUILD))/$(VIEW_STAGE).png \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 || \
+	  { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Checks
+early: $(BUILD)/place.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def
+
+check: $(BUILD)/place.odb
+	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/floorplan.odb)
+	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/place.odb)
+
+ci: place equivalence early check
+
+clean-level:
+	rm -rf $(BUILD)

@@ -1,0 +1,12 @@
+# Layout picture from a DEF
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# About a thousand pixels across the die
+set die [[ord::get_db_block] getDieArea]
+set width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+save_image -resolution [expr {$width / 1000.0}] $::env(PICTURE_PNG)
