@@ -1,0 +1,38 @@
+# txeq: the top level, with the eight tiles and five SRAMs as macros
+
+DESIGN_TOP := txeq
+RTL_FILES := rtl/txeq_pkg.sv rtl/txeq_clock_gate.sv rtl/txeq_reset.sv rtl/txeq_feeder.sv \
+  rtl/txeq_capture.sv rtl/txeq_sram_256x128.sv rtl/txeq_history.sv rtl/txeq_rf_128x64.sv \
+  rtl/txeq_lms.sv rtl/txeq_axi.sv rtl/txeq_ctrl.sv rtl/txeq_coef_bus.sv \
+  rtl/txeq_lane.sv rtl/txeq_tile_input.sv rtl/txeq_tile_coef.sv rtl/txeq_tile.sv rtl/txeq.sv
+BLACKBOXES := txeq_tile
+SDC_FUNC := constraints/txeq.func.sdc
+SDC_SHIFT := constraints/txeq.shift.sdc
+
+# Macros: the hardened tile and the platform's SRAMs
+TILE_VIEWS := build/txeq_tile/views
+MACRO_LEFS := $(TILE_VIEWS)/txeq_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS := $(TILE_VIEWS)/txeq_tile_$(CORNER).lib $(LIB_DIR)/fakeram_256x128.lib \
+  $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_GDS := build/txeq_tile/final.gds
+
+# Synthesis
+SYNTH_EFFORT ?= medium
+SYNTH_AIM ?= 0.93
+LEAK_PRICE ?=
+
+# Floorplan
+UTILIZATION := 52
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+FLOORPLAN_TCL := flow/txeq/floorplan.tcl
+PINS_TCL := flow/txeq/pins.tcl
+PDN_TCL := flow/txeq/pdn.tcl
+TAPS_TCL :=
+
+# Placement
+SCAN_CHAINS := 16
+PRE_PLACE_TCL := flow/txeq/feed.tcl
+POST_PLACE_TCL :=
+PLACE_DENSITY := 0.62
