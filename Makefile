@@ -58,7 +58,7 @@ timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); $(2) || exit 1; \
 MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
 COMMON := flow/common/setup.tcl $(MAKE_FILES)
 
-.PHONY: all synth floorplan place cts route finish ci early check views picture clean-level FORCE
+.PHONY: all synth floorplan place cts route finish ci early check check-bad check-constrained check-constrained-bad views picture clean-level FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -68,11 +68,11 @@ route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb
 
 # Constraints for the layout steps
-# The scan enable is left free here so that shift paths get hold repair and scan_en gets a buffer
-# tree. The sign-off modes hold it by case analysis.
+# The functional constraints as signed off. Shift paths get their hold repair from the shift scenes
+# that the stages from the clock tree on load, and scan_en its buffer tree from repair_design.
 $(FLOW_SDC): $(SDC_FUNC)
 	@mkdir -p $(BUILD)
-	grep -v '^set_case_analysis' $< > $@
+	cp $< $@
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
@@ -100,35 +100,47 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha
 	$(call timed,place,$(call run_layout,place,flow/common/place.tcl))
 
 # Clock tree
-CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl flow/common/report.tcl $(COMMON)
+# From the tree on, every stage repairs and reports the slow and the fast corner in both modes.
+FAST_LIB_FILES := $(call corner_libs,FF)
+FAST_MACRO_LIBS ?= $(patsubst %_$(CORNER).lib,%_FF.lib,$(MACRO_LIBS))
+export FAST_LIB_FILES FAST_MACRO_LIBS SDC_SHIFT
+CORNER_INPUTS := $(SDC_SHIFT) flow/common/corners.tcl flow/common/report.tcl $(COMMON)
+CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CORNER_INPUTS)
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),)
+	$(call stamp,$(CTS_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call timed,cts,$(call run_layout,cts,flow/common/cts.tcl))
 
 # Routing
-ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/common/route.tcl flow/common/report.tcl $(COMMON)
+ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/common/route.tcl $(CORNER_INPUTS)
 $(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(ROUTE_INPUTS),)
+	$(call stamp,$(ROUTE_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(THREADS))
 
 $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call timed,route,$(call run_layout,route,flow/common/route.tcl))
 
-# Fill and final database
-FINISH_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/report.tcl $(COMMON)
+# Final database, extracted timing and GDS
+# The GDS merges the routed DEF with the cells' own layouts, and the macros' where a level has them.
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(MACRO_GDS)
+FINISH_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/gds.py $(CORNER_INPUTS)
 $(STAMPS)/finish.sha: $(BUILD)/route.odb FORCE
-	$(call stamp,$(FINISH_INPUTS),)
+	$(call stamp,$(FINISH_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(CELL_GDS))
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call timed,finish,$(call run_layout,finish,flow/common/finish.tcl))
+	CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" $(PYTHON_EXE) flow/common/gds.py $(BUILD)/final.def $(BUILD)/final.gds \
+	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	$(if $(wildcard flow/checks/$(LEVEL).tcl),$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/final.odb) \
+	  > $(REPORTS)/final_check.txt || { cat $(REPORTS)/final_check.txt; exit 1; })
 
 $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
 # Views for the level above
 # The timing view is written from constraints without set_driving_cell, and one corner a session.
-VIEW_STAGE ?= place
+VIEW_STAGE ?= final
 VIEW_CORNERS ?= SS TT FF
 $(BUILD)/views/view.sdc: $(FLOW_SDC)
 	@mkdir -p $(BUILD)/views
@@ -156,7 +168,24 @@ check: $(BUILD)/place.odb
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/floorplan.odb)
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/place.odb)
 
-ci: place equivalence early check
+# Own checks on planted faults: each must fail. One register moved four columns off, and the
+# constraints without the input delays of the symbol ports.
+PLANT_DIR = $(BUILD)/planted
+check-bad: $(BUILD)/place.odb
+	@mkdir -p $(PLANT_DIR)
+	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/moved.odb $(call run_layout,plant_moved,flow/checks/plant_moved_register.tcl)
+	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(PLANT_DIR)/moved.odb)
+
+check-constrained: $(BUILD)/place.odb $(FLOW_SDC)
+	CHECK_SDC=$(FLOW_SDC) $(call run_layout_check,flow/checks/constrained.tcl,$(BUILD)/place.odb)
+
+check-constrained-bad: $(BUILD)/place.odb $(FLOW_SDC)
+	@mkdir -p $(PLANT_DIR)
+	grep -v 'north_inputs$$' $(FLOW_SDC) > $(PLANT_DIR)/unconstrained.sdc
+	CHECK_SDC=$(PLANT_DIR)/unconstrained.sdc $(call run_layout_check,flow/checks/constrained.tcl,$(BUILD)/place.odb)
+
+ci:
+	bash scripts/ci_checks.sh
 
 clean-level:
 	rm -rf $(BUILD)

@@ -17,10 +17,20 @@ proc report_stage {stage} {
 }
 
 # A stage stops on endpoints that nothing constrains, since the sign-off timing would miss them.
+# The scan enable port and pins are left out: the case analysis on scan_en holds them in the
+# functional mode, and the shift mode times them.
 proc require_constrained {} {
-  set text [with_output_to_variable unused { check_setup -verbose -unconstrained_endpoints -no_clock -loops }]
-  if {[regexp -nocase {unconstrained|no clock|loop} $text]} {
-    puts $text
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops }
+  set faults {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "scan_en" || [string match "*/SE" $line] || [string match "Warning: There * missing *" $line] || [string match "Warning: There are * unconstrained endpoints." $line]} {
+      continue
+    }
+    lappend faults $line
+  }
+  if {[llength $faults] > 0} {
+    puts [join $faults "\n"]
     error "constraints leave endpoints untimed"
   }
 }

@@ -2,13 +2,22 @@
 
 source flow/common/setup.tcl
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 set views $::env(BUILD)/views
 file mkdir $views
 
-read_db $::env(BUILD)/$::env(VIEW_STAGE).odb
-read_sdc $::env(VIEW_SDC)
+# The views carry the tree's insertion delay, which the level above balances its own tree against.
+read_db $::env(BUILD)/$stage.odb
 set_parasitics
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+if {[file exists $::env(BUILD)/$stage.spef]} {
+  read_spef $::env(BUILD)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+report_clock_latency -digits 1 > $views/$::env(DESIGN_TOP)_$corner.latency.txt
 
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) \
   $views/$::env(DESIGN_TOP)_$corner.lib
