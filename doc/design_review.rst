@@ -1,0 +1,237 @@
+=========================
+BUCKIE-TXEQ design review
+=========================
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone. Every finding came with a concrete failing
+case and was accepted, and the design carries every fix. Rows DR-1 to DR-12
+come from the first review and R2-1 to R2-4 from the second. Rows R3-1 to
+R3-4 were found later, in the RTL and in layout, and each of them changed the
+design as well.
+
+The last column names what covers the row. A testbench run is named by its
+``+test`` argument (for example ``test=reload``). A flow step is named by
+level and stage, with its result where it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The platform's model of ``fakeram_256x128`` ORs each write into the
+       old word. Once the history wraps, +1 and -1 both read back as -1 (and
+       zero bits read X in four-state simulation), so every LMS step after
+       cycle 512 is wrong and no report matches the model.
+     - serious
+     - Our own models of both SRAMs behind the wrappers. The word read at a
+       tag is held in a 512-flop register for the sweep.
+     - ``test=workload`` (4,200 cycles, several history wraps) and
+       ``test=random``, bit-exact against the model. The same runs on the
+       netlist have not been run yet.
+   * - DR-2
+     - The window of even cycle c needs lane 0 of cycle c+1, so it can be
+       complete only in cycle c+2. Addressed by the cycle count at write
+       time, it lands one entry late, and a report tagged c steps with the
+       window of c-2, which has nothing to do with its error.
+     - serious
+     - The cycle number is the presentation cycle at ``sym_data``. The
+       capture carries c[8:1] and writes at edge c+2, always even. Reads use
+       ``bc_tag[8:1]`` at odd edges.
+     - ``test=capture``: capture positions 0, 1, 18 and 19 and two random
+       ones, reports tagged on either side of each change, rows at both ends
+       of the port read back after each.
+   * - DR-3
+     - A two-flop synchronizer on ``rst_n`` releases the reset one edge early
+       or late at random, so the block's cycle 0 and the controller's differ
+       by one and every tag is off. A core reset alone restarts the count
+       while the controller's runs on.
+     - serious
+     - ``rst_n`` is synchronous to ``clk`` with no synchronizer. Cycle 0 is
+       the first cycle in which it is sampled high, and the controller counts
+       from there.
+     - ``test=reload`` (core reset alone in mid-traffic, then reports
+       tagged from the new origin), ``test=capture`` and ``test=random``.
+   * - DR-4
+     - A set point write lands in cycle 18 of a sweep. The sweep steps the
+       new set point's rows with errors measured under the old one, or the
+       reload and the sweep fight over the register file's read port and the
+       coefficient bus and one of them loses rows.
+     - serious
+     - One sequencer owns the read port and the bus and runs one job at a
+       time. A sweep latches its set point at acceptance. Set point writes
+       and reloads wait for the sweep, ``bc_ready`` is low while they wait
+       and run, and reports tagged before the reload finished are dropped
+       and counted.
+     - ``test=reload``: set point writes accepted at every offset from -1 to
+       36 cycles from a report's job start, active-row writes at every sixth
+       offset, reports in flight across each change.
+   * - DR-5
+     - Both resets are released together and an AXI write to row 100 is
+       accepted with OKAY in cycle 8, and the clear then wipes it in cycle
+       103. With ``rst_n`` alone held, the register block keeps accepting
+       accumulator accesses that nothing serves.
+     - serious
+     - While the core is in reset or clearing, accesses to accumulators and
+       core registers complete at once with SLVERR and no effect. The
+       core-side request register was to be reset by either reset. R2-3
+       changed that to ``rst_n`` alone.
+     - ``test=resets``: resets in each cycle of an AXI transfer, alone and
+       with ``s_axi_aresetn``, accesses from the first cycle after release
+       through the clear, writes accepted in cycles 129 and 130.
+   * - DR-6
+     - ``s_axi_aresetn`` alone resets the active set point to 0, the tiles
+       are reloaded with all-zero rows, and every code becomes 32 in live
+       traffic.
+     - serious
+     - ``CAPTURE_POS``, ``SETPOINT`` and ``LMS_ENABLE`` live in the core
+       domain and are reset only by ``rst_n``. The AXI reset clears only the
+       AXI handshake state.
+     - ``test=axi_reset``: AXI resets alone in mid-traffic, codes bit-exact
+       throughout.
+   * - DR-7
+     - A report tagged 300 is accepted in cycle 131, when entry 150 has never
+       been written, and its X (random data in silicon) reaches every tap of
+       the active set point. An odd tag 301 silently steps with cycle 300's
+       window.
+     - serious
+     - ``bc_ready`` stays low until the clear is done and every history
+       entry has been written. Reports with an odd tag or a tag older than
+       the history holds are accepted, dropped and counted.
+     - ``test=tags``: the earliest report (accepted in cycle 516), odd,
+       stale and boundary ages, counters and accumulators against the model.
+   * - DR-8
+     - Lane columns of 0.864 um are narrower than any flop (``SDFHx1`` is
+       1.35 um), so no register fits inside its column and a fixed placement
+       of 32 registers a lane is illegal.
+     - serious
+     - Columns of 0.648 um. A register is in its column when its centre is.
+       Neighbouring lanes' registers use a three-row interleave, and the
+       output registers fill the bottom 6 um.
+     - Tile placement: 2,480 registers fixed in their columns, the farthest
+       output register 5.21 um from its port. The tile's floorplan and
+       placement check.
+   * - DR-9
+     - With 69 um tiles and a 575 um foot, about 1,150 nets cross the band's
+       east edge against about 1,210 horizontal tracks on M6 over the tiles
+       and in an 8 um strip, which is 95% of capacity.
+     - serious
+     - Tiles 52.92 um wide keep the die 442 um wide, and over the tiles and
+       the strip M6 has 1,519 free tracks at the cut, so it is at 71%. The
+       specification keeps the track budget of every cut.
+     - Top, first global route: 1,083 nets against 1,519 free M6 tracks
+       (71%), no overflow.
+   * - DR-10
+     - A band of 125 x 92 um at 52% leaves 81 um2 for cells once the SRAMs
+       (5,899 um2) are in, and only 4 um of height over them for F1 and F2.
+     - serious
+     - The band is sized from its rows and macros. F1 takes 5.94 um along
+       the north edge and F2 10.8 um along the south edge, and the SRAM pin
+       channels are 18.144 um wide.
+     - Top floorplan and placement: band 136.512 x 103.14 um, utilization
+       50.5% at the floorplan and 55.6% after placement.
+   * - DR-11
+     - F1, F2, F3 and the history read register alone are over 4,300 flops,
+       so about 12 top chains of at most 400 cannot take the top's 4,800 to
+       5,000 flops.
+     - serious
+     - 16 top chains, each on its own top-level scan ports. The plan's 320
+       flops a chain is exceeded at about 368 (5,892 flops), still under 400.
+     - Chain check of the tile's placement (8 chains of 344 or 345). The
+       top's chain check and the scan shift simulation have not been run
+       yet.
+   * - DR-12
+     - F3 to T1 is a few microns. If the tree clocks the tiles 85 ps after
+       the top's flops, hold fails at FF by about 45 ps on all 1,280 symbol
+       bits.
+     - minor
+     - The top's tree is balanced to the tiles' internal insertion delay
+       from their timing views, and the SRAM clock pins hang on the register
+       tree.
+     - Flat timing at FF, with F3 to T1 hold in its report (not yet run).
+       The tile's views carry its insertion delay.
+   * - R2-1
+     - A 9-bit tag cannot show that a report is too old. A report that waits
+       at the port behind a sweep can be accepted after its history entry
+       was overwritten, and an age computed at acceptance wraps.
+     - serious
+     - The age counts from the report's first presentation plus the cycles
+       it waits, in 10 bits, saturating. The sender must present a report
+       within 511 cycles of its tag. Reports whose entry may have been
+       overwritten by the time of the history read are dropped
+       (``DROP_TAG``).
+     - ``test=tags``: a stale report waiting behind two others, ages 511 to
+       515 at the job start.
+   * - R2-2
+     - The top's IR-drop budget leaves out the tiles' current, which flows
+       through the top's M6 and M7 mesh.
+     - serious
+     - The top's drop analysis loads each tile instance with that tile's own
+       sign-off power, which is the sign-off command's default for a
+       hardened block, and the mesh is sized for it.
+     - Sign-off IR-drop check of the top (not yet run).
+   * - R2-3
+     - After an AXI reset alone, an old accumulator access waiting behind a
+       sweep could complete a new one.
+     - serious
+     - The core latches every accepted access at the ``clk`` edge after
+       acceptance and always finishes it, so an accepted write takes effect.
+       After an AXI reset the AXI readies stay low until the core has
+       finished the old access, and its response is discarded. The
+       core-side request register is reset only by ``rst_n``, unlike the
+       first fix of DR-5.
+     - ``test=axi_reset``: AXI resets while an access waits behind a sweep,
+       while a response waits for ``bready`` and while a ready is high.
+   * - R2-4
+     - A report could be applied between a coefficient change and its
+       reload.
+     - serious
+     - An accumulator write and the reload of its row are one sequencer job,
+       and so are a set point write and its reload of 32 rows. A held report
+       always starts before a waiting AXI job. ``bc_ready`` is low from the
+       cycle after an access reaches the core until its job ends, and
+       reports tagged before the reload boundary are dropped
+       (``DROP_RELOAD``).
+     - ``test=reload``: even tags just before and from each reload
+       boundary.
+   * - R3-1
+     - A held report always starts before a waiting AXI job, and
+       ``bc_ready`` allowed a new report every 36 cycles. Reports accepted
+       back to back then kept an AXI access waiting without bound.
+     - serious
+     - ``bc_ready`` is low while any AXI access waits for the core or runs
+       in it, not only a reload. An access now waits at most about 71
+       cycles.
+     - ``test=workload`` (reports as fast as they are taken) and
+       ``test=reload`` (AXI accesses at every offset from a report's job
+       start).
+   * - R3-2
+     - Repeaters on the feed from F2 to F3 could only stand in the feeder
+       strip, and each pulled its net back to the few M6 tracks near the
+       strip. The router made detours of up to 280 um, and F2 to F3 failed
+       by 0.8 to 1.2 ns after global route.
+     - serious
+     - No repeaters on the feed. Each F2 and relay 1 register has its own
+       ``BUFx4f`` driver in the F2 rows, the receivers stand in the F3
+       fences, and the nets run on M6 and M7, kept out of repair.
+     - Top, first global route: no overflow, and F2 to F3 of tile 5 is the
+       worst functional path at +43.8 ps.
+   * - R3-3
+     - Port buffers on the 3,840 code outputs could only stand in the
+       strip, a tile's height up and back, which doubled the wire and
+       overloaded 56% of the die.
+     - serious
+     - No port buffers on the codes. Each tile's output register drives its
+       code pin, and the port lies straight under it.
+     - Top placement.
+   * - R3-4
+     - The tile's first sign-off failed shift-mode hold at FF by 0.2 ps on
+       a coefficient input, because the flow repaired only the functional
+       mode.
+     - serious
+     - Repair runs in both modes at SS and FF.
+     - Tile sign-off, pass 2: hold +9.8 ps at FF.
