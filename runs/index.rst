@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something. Slack is at SS with 5% OCV and the uncertainty in; hold is the
+worst over the corners run. A record of each run stands beside this table.
+
+=====================  =======  ==============  =========  ======  ========  ==========  =====  ============
+run                    commit   stage reached   WNS (ps)   TNS     hold      overflow    DRC    cell area
+=====================  =======  ==============  =========  ======  ========  ==========  =====  ============
+tile_synth_post_taps   78a4298  synthesis       +67 est.   0       n/a       n/a         n/a    3,052 um2
+tile_place_1           a2a7981  placement       +29.2      0       +28.9     n/a         n/a    61.6% util.
+tile_final_1 (1)       ee645df  GDS             +6.6       0       +10.4     98 edges    0      3,558 um2
+tile_final_1 (2)       ee645df  GDS, sign-off   +27.6      0       +9.8      93 edges    0      3,572 um2
+top_place_1 (strip)    7e19a79  global route    -1,155     n/a     n/a       n/a         n/a    n/a
+top_place_1 (F2 rows)  7e19a79  global route    +43.8      0       +27.6     0           n/a    3,924 um2
+=====================  =======  ==============  =========  ======  ========  ==========  =====  ============
+
+In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
+extracted layout. Overflow counts global-route edges over the adjusted capacity, with raw capacity
+free. The top's WNS leaves out eight scan_en endpoints that the flow's constraints then left free
+(see top_place_1).
