@@ -34,11 +34,15 @@ SCAN_CHAINS := 0
 TAPS_TCL :=
 PRE_PLACE_TCL :=
 POST_PLACE_TCL :=
+REGISTER_TREE_MACROS :=
+HOLD_CELLS :=
+PLANT_TCL := flow/checks/plant_moved_register.tcl
 include flow/$(LEVEL)/config.mk
 include tools/flow.mk
+.DEFAULT_GOAL := finish
 
 export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
-export DESIGN_TOP MACRO_LEFS MACRO_LIBS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS HOLD_CELLS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
 export FLOW_SDC := $(BUILD)/flow.sdc
 
@@ -58,7 +62,7 @@ timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); $(2) || exit 1; \
 MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
 COMMON := flow/common/setup.tcl $(MAKE_FILES)
 
-.PHONY: all synth floorplan place cts route finish ci early check check-bad check-constrained check-constrained-bad views picture clean-level FORCE
+.PHONY: all synth floorplan place cts route finish ci early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad clean-level FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -70,7 +74,7 @@ finish: $(BUILD)/final.odb
 # Constraints for the layout steps
 # The functional constraints as signed off. Shift paths get their hold repair from the shift scenes
 # that the stages from the clock tree on load, and scan_en its buffer tree from repair_design.
-$(FLOW_SDC): $(SDC_FUNC)
+$(FLOW_SDC): $(SDC_FUNC) Makefile
 	@mkdir -p $(BUILD)
 	cp $< $@
 
@@ -107,7 +111,7 @@ export FAST_LIB_FILES FAST_MACRO_LIBS SDC_SHIFT
 CORNER_INPUTS := $(SDC_SHIFT) flow/common/corners.tcl flow/common/report.tcl $(COMMON)
 CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CORNER_INPUTS)
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS))
+	$(call stamp,$(CTS_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(REGISTER_TREE_MACROS) $(HOLD_CELLS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call timed,cts,$(call run_layout,cts,flow/common/cts.tcl))
@@ -115,7 +119,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 # Routing
 ROUTE_INPUTS := $(BUILD)/cts.odb $(FLOW_SDC) flow/common/route.tcl $(CORNER_INPUTS)
 $(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(ROUTE_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(THREADS))
+	$(call stamp,$(ROUTE_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(HOLD_CELLS) $(THREADS))
 
 $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call timed,route,$(call run_layout,route,flow/common/route.tcl))
@@ -168,13 +172,31 @@ check: $(BUILD)/place.odb
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/floorplan.odb)
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/place.odb)
 
-# Own checks on planted faults: each must fail. One register moved four columns off, and the
-# constraints without the input delays of the symbol ports.
+# Own checks on planted faults: each must fail. A register moved off its place (four columns off in
+# the tile, into the notch at the top), and the constraints without the input delays of the symbol
+# ports.
 PLANT_DIR = $(BUILD)/planted
 check-bad: $(BUILD)/place.odb
 	@mkdir -p $(PLANT_DIR)
-	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/moved.odb $(call run_layout,plant_moved,flow/checks/plant_moved_register.tcl)
+	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/moved.odb $(call run_layout,plant_moved,$(PLANT_TCL))
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(PLANT_DIR)/moved.odb)
+
+# Flat timing of a level with hardened blocks, each corner and mode in a session of its own
+FLAT_RUNS ?= SS_func SS_shift FF_func FF_shift
+FLAT_NETLIST ?= $(BUILD)/final.v
+FLAT_PARASITICS ?= $(BUILD)/final.spef
+flat-timing: $(BUILD)/final.odb
+	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-$$run || status=1; done; exit $$status
+
+# Planted fault: tile 3 clocked 200 ps late, which F3 to T1 hold at the fast corner must catch
+flat-timing-bad: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory flat-FF_func FLAT_PLANT=late_tile
+
+flat-%:
+	$(call timed,flat_$*,FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS="$(call corner_libs,$(word 1,$(subst _, ,$*)))" FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	  FLAT_TILE_BUILD=$(FLAT_TILE_BUILD) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_PARASITICS=$(FLAT_PARASITICS) \
+	  FLAT_PLANT="$(FLAT_PLANT)" $(call run_layout,flat_$*,flow/checks/flat_timing.tcl))
 
 check-constrained: $(BUILD)/place.odb $(FLOW_SDC)
 	CHECK_SDC=$(FLOW_SDC) $(call run_layout_check,flow/checks/constrained.tcl,$(BUILD)/place.odb)
@@ -189,3 +211,6 @@ ci:
 
 clean-level:
 	rm -rf $(BUILD)
+
+# Own simulations: scan shift through every chain, four-state reset
+include tests/tests.mk

@@ -63,6 +63,14 @@ step_fails tile_constrained_planted_gap "constraints leave endpoints untimed" ma
 step tile_views make LEVEL=txeq_tile THREADS="$THREADS" views
 step top_place make LEVEL=txeq THREADS="$THREADS" place
 step top_early make LEVEL=txeq THREADS="$THREADS" early
+step top_check make LEVEL=txeq THREADS="$THREADS" check
+step_fails top_check_planted_notch "FAIL" make LEVEL=txeq THREADS="$THREADS" check-bad
+
+# Scan shift through the tile's chains, and the four-state reset simulation of the RTL
+step tile_scan_sim make LEVEL=txeq_tile THREADS="$THREADS" scan-sim
+step_fails tile_scan_sim_planted_break "failed" make LEVEL=txeq_tile THREADS="$THREADS" scan-sim-bad
+step reset_sim make LEVEL=txeq THREADS="$THREADS" reset-sim
+step_fails reset_sim_planted_fault "failed" make LEVEL=txeq THREADS="$THREADS" reset-sim-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

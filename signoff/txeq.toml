@@ -30,6 +30,84 @@ lef = "build/txeq_tile/views/txeq_tile.lef"
 gds = "build/txeq_tile/final.gds"
 lib = { slow = "build/txeq_tile/views/txeq_tile_SS.lib", typical = "build/txeq_tile/views/txeq_tile_TT.lib", fast = "build/txeq_tile/views/txeq_tile_FF.lib" }
 
+# Port budgets that the limits leave open, as constrained in constraints/txeq.func.sdc and
+# constraints/txeq.shift.sdc. Every input comes from a register through a small buffer.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# The core reset comes from the memory controller with the symbols
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The AXI clock phase leaves a clk register in the clock generation block beside the east edge
+[[timing.port]]
+name = ["aclk_en"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+
+# bc_ready runs back along the route of the back-channel inputs
+[[timing.port]]
+name = ["bc_*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["sym_*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# The master samples the slave's outputs at the next aclk edge
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+output_ns = [0.0, 0.940]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# One flop input of the abutting serializer and a few microns of wire
+[[timing.port]]
+name = ["code_*"]
+modes = ["func"]
+load_ff = 1.5
+
+# The scan ports hold still in the functional mode, so the chains get most of the cycle
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# In shift the tester drives and samples every port on the 5 ns clock, half the period each side
+[[timing.port]]
+name = ["code_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff = 1.5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The register block ignores the protection bits, and no register or accumulator is wider than
+# 9 bits (ACC_W), so the write data above bit 8 is never stored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "AXI4-Lite protection is unused, and every writable field is at most 9 bits wide"
+
 # The flow swaps every flop for a scan flop and stitches the chains to these ports
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,16 +5,77 @@ source flow/common/report.tcl
 load_stage place
 source flow/common/corners.tcl
 
+# Macros on the register tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# registers that talk to them. Their clock pins leave the clock net for the build and join the leaf
+# net of the nearest register afterwards, so they arrive with the registers around them.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+}
+set held_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(REGISTER_TREE_MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $clock_nets} {
+      lappend held_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # Tree of BUFx12-class buffers on M5 wires
 # The skew bound keeps the registers on port paths near the mean arrival that the budgets count from.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 20
+
+# Held pins onto the leaf net of the nearest register
+foreach iterm $held_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [[$inst findITerm CLK] getAvgXY] found flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$nearest eq "" || $distance < $shortest} {
+      set nearest $inst
+      set shortest $distance
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$nearest getName]"
+}
+
+# Fences placed the feeders. The cells of the repair go where there is room, since hold cells for
+# the inputs of a full fence would otherwise find none near their registers.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Timing repair against the tree at both corners and in both modes
 # The hold margin covers what flat timing at the top reads worse than the tile alone.
 read_built_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
+if {$::env(HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_CELLS)
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -11,15 +11,16 @@ def_file, gds_file = sys.argv[1], sys.argv[2]
 top_name = os.environ["DESIGN_TOP"]
 
 # The platform's technology gives the layer map. Its LEF paths are relative to the DEF's
-# folder, so the LEFs are named here in full to keep the vias.
+# folder, so the LEFs and layouts are named here in full to keep the vias and the macros.
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ.get("MACRO_LEFS", "").split()
+lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ.get("MACRO_LEFS", "").split()
+lefdef.lef_files = [os.path.abspath(path) for path in lef_files]
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
-lefdef.macro_layout_files = os.environ["CELL_GDS"].split()
+lefdef.macro_layout_files = [os.path.abspath(path) for path in os.environ["CELL_GDS"].split()]
 
 layout = db.Layout()
 layout.read(def_file, options)

@@ -18,6 +18,9 @@ global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 # Repair on the global routes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
+if {$::env(HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_CELLS)
+}
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route

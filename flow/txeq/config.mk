@@ -16,6 +16,20 @@ MACRO_LEFS := $(TILE_VIEWS)/txeq_tile.lef $(PLATFORM_DIR)/lef/fakeram_256x128.le
 MACRO_LIBS := $(TILE_VIEWS)/txeq_tile_$(CORNER).lib $(LIB_DIR)/fakeram_256x128.lib \
   $(LIB_DIR)/fakeregfile_128x64.lib
 MACRO_GDS := build/txeq_tile/final.gds
+# The platform's SRAM models come with no layout
+GDS_ALLOW_EMPTY := fake.*
+
+# The SRAMs hang on the register tree, and the tiles get the tree's own balance against their
+# insertion delay.
+REGISTER_TREE_MACROS := fakeram_256x128 fakeregfile_128x64
+
+# The port budgets count from the mean arrival of a 550 ps tree, so each input needs about 60 ps of
+# hold at both corners. Hold repair may use the regular-Vt delay cells, which the default list bars.
+HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Flat timing reads the tile's own netlist and parasitics in place of its views.
+FLAT_TILE_BUILD := build/txeq_tile
+FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 # Synthesis
 SYNTH_EFFORT ?= medium
@@ -36,3 +50,4 @@ SCAN_CHAINS := 16
 PRE_PLACE_TCL := flow/txeq/feed.tcl
 POST_PLACE_TCL :=
 PLACE_DENSITY := 0.62
+PLANT_TCL := flow/txeq/plant_notch_cell.tcl

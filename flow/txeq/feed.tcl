@@ -1,9 +1,11 @@
-# Feed to the tiles on M6 and M7, without repeaters
+# Feed to the tiles, without repeaters
 # The symbol feed runs up to 330 um east under the notch from F2 to F3, and relay 1 of the
 # coefficient bus reaches a relay above every tile. On M6 over the tiles, 430 um of wire costs
 # about 200 ps. A repeater would have to stand in the strip, and each one pulls its net back up to
 # the few M6 tracks there. So each of these registers gets a driver of its own, the receiving
-# gates stand in the F3 rows, and the nets between them keep their layers and take no repeaters.
+# gates stand in the F3 rows, and the nets between them take no repeaters. The router picks their
+# layers: held to M6 and M7, about 3,000 of them left the strip with 88,000 shorts on M6 and M7,
+# since every one had to climb to M6 inside the F3 rows.
 # The registers' own output nets stay free for the scan chains.
 
 set block [ord::get_db_block]
@@ -90,9 +92,8 @@ foreach inst [$block getInsts] {
 }
 
 set feed_nets [lmap net [lsort -unique $feed_nets] {get_nets [$net getName]}]
-set_net_routing -layers M6-M7 $feed_nets
 set_dont_touch $feed_nets
-puts "feed nets on M6 and M7: [llength $feed_nets]"
+puts "feed nets: [llength $feed_nets]"
 
 # Code ports
 # Each tile's output register drives its code pin, and the port lies straight under it. A port

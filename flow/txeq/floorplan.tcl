@@ -184,6 +184,12 @@ set regfile_x [snap_up [expr {$x - $pair_gap + $regfile_channel}] $macro_grid_x]
 set regfile_y [snap_down [expr {$sram_y + $sram_height - $regfile_height}] $pin_grid_y]
 place_macro -macro_name $regfile -location [list $regfile_x $regfile_y] -orientation R0 -exact
 
+# The register file has about 210 pins on its west edge, three M4 tracks apart. Cells right beside
+# them left the router no way in, so a strip in front of the pins is kept free of cells.
+set pin_clearance 1.944
+odb::dbBlockage_create $block [dbu [expr {$regfile_x - $pin_clearance}]] [dbu $regfile_y] \
+  [dbu $regfile_x] [dbu [expr {$regfile_y + $regfile_height}]]
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
