@@ -152,7 +152,7 @@ level and stage, with its result where it has run.
      - The top's tree is balanced to the tiles' internal insertion delay
        from their timing views, and the SRAM clock pins hang on the register
        tree.
-     - Flat timing at FF, with F3 to T1 hold in its report (not yet run).
+     - Flat timing at FF, with F3 to T1 hold in its report: +56.4 ps on the routed top (run top_route_1).
        The tile's views carry its insertion delay.
    * - R2-1
      - A 9-bit tag cannot show that a report is too old. A report that waits
@@ -173,7 +173,7 @@ level and stage, with its result where it has run.
      - The top's drop analysis loads each tile instance with that tile's own
        sign-off power, which is the sign-off command's default for a
        hardened block, and the mesh is sized for it.
-     - Sign-off IR-drop check of the top (not yet run).
+     - Sign-off IR-drop check of the top: 2.17% against 1.5% on the routed top (run top_route_1), listed as open.
    * - R2-3
      - After an AXI reset alone, an old accumulator access waiting behind a
        sweep could complete a new one.

@@ -902,9 +902,11 @@ Synthesis runs at SS. Areas after the scan swap count every flop as
 Sign-off status
 ===============
 
-So far only the tile has been through sign-off. On the routed tile the
-checks for logic, timing, placement, macros, the power grid, antennas,
-routing, DRC and LVS pass, with setup slack of +27.6 ps at SS and hold slack
-of +9.8 ps at FF. The power and IR-drop checks of the tile have not been run
-yet, and neither has any sign-off check of the top. The first pass failed
-shift-mode hold at FF by 0.2 ps (R3-4).
+On the routed tile the checks for logic, timing, placement, macros, the
+power grid, antennas, routing, DRC and LVS pass, with setup slack of +27.6 ps
+at SS and hold slack of +9.8 ps at FF, and a separate run of gate-level
+simulation, power (15.8 mW) and IR drop (0.22%) passes too. The first pass
+failed shift-mode hold at FF by 0.2 ps (R3-4). The routed top does not pass
+yet: setup misses by 80.5 ps at SS on the symbol inputs into F1, and the F1
+rows and the register file's pin edge carry routing shorts, slew misses and
+an IR drop of 2.17%. The README and the run records carry the figures.

@@ -13,6 +13,8 @@ tile_final_1 (1)       ee645df  GDS             +6.6       0       +10.4     98 
 tile_final_1 (2)       ee645df  GDS, sign-off   +27.6      0       +9.8      93 edges    0      3,572 um2
 top_place_1 (strip)    7e19a79  global route    -1,155     n/a     n/a       n/a         n/a    n/a
 top_place_1 (F2 rows)  7e19a79  global route    +43.8      0       +27.6     0           n/a    3,924 um2
+top_route_1 (B)        dbe3feb  route, GDS      -1.9       n/a     +3.6      1 edge      423    4,549 um2
+top_route_1 (C)        dbe3feb  route, GDS      -80.5      n/a     +9.2      1 edge      326    4,397 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
