@@ -35,6 +35,8 @@ TAPS_TCL :=
 PRE_PLACE_TCL :=
 POST_PLACE_TCL :=
 REGISTER_TREE_MACROS :=
+CLOCK_TRUNK_TCL :=
+CLOCK_LAYERS :=
 HOLD_CELLS :=
 PLANT_TCL := flow/checks/plant_moved_register.tcl
 include flow/$(LEVEL)/config.mk
@@ -42,7 +44,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := finish
 
 export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
-export DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS HOLD_CELLS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
 export FLOW_SDC := $(BUILD)/flow.sdc
 
@@ -62,7 +64,7 @@ timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); $(2) || exit 1; \
 MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
 COMMON := flow/common/setup.tcl $(MAKE_FILES)
 
-.PHONY: all synth floorplan place cts route finish ci early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad clean-level FORCE
+.PHONY: all synth floorplan place cts route finish ci signoff early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad clean-level FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -109,9 +111,9 @@ FAST_LIB_FILES := $(call corner_libs,FF)
 FAST_MACRO_LIBS ?= $(patsubst %_$(CORNER).lib,%_FF.lib,$(MACRO_LIBS))
 export FAST_LIB_FILES FAST_MACRO_LIBS SDC_SHIFT
 CORNER_INPUTS := $(SDC_SHIFT) flow/common/corners.tcl flow/common/report.tcl $(COMMON)
-CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CORNER_INPUTS)
+CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_LAYERS_HOOK) $(CORNER_INPUTS)
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
-	$(call stamp,$(CTS_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(REGISTER_TREE_MACROS) $(HOLD_CELLS))
+	$(call stamp,$(CTS_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(REGISTER_TREE_MACROS) $(CLOCK_LAYERS) $(HOLD_CELLS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call timed,cts,$(call run_layout,cts,flow/common/cts.tcl))
@@ -208,6 +210,19 @@ check-constrained-bad: $(BUILD)/place.odb $(FLOW_SDC)
 
 ci:
 	bash scripts/ci_checks.sh
+
+# Every result from the committed files: both levels to GDS with views and pictures, the whole
+# sign-off run of each, flat timing and the own simulations. Every step runs, and any failure
+# fails the target.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
+	signoff run signoff/txeq_tile.toml || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq finish picture || status=1; \
+	signoff run signoff/txeq.toml || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim || status=1; \
+	exit $$status
 
 clean-level:
 	rm -rf $(BUILD)

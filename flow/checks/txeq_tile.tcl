@@ -1,33 +1,12 @@
 # Floorplan and scan targets of the placed tile
 
-read_db $::env(CHECK_DB)
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set stage [file rootname [file tail $::env(CHECK_DB)]]
+source flow/checks/common.tcl
 set column_left [expr {[$core xMin] / $dbu + 0.54}]
 set column_width 0.648
-set passed 0
-set failed 0
-
-proc result {name ok detail} {
-  if {$ok} {
-    incr ::passed
-    puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
-  }
-}
 
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-proc plain_name {object} {
-  string map {\\ {}} [$object getName]
 }
 
 # Utilization and threshold voltages
@@ -107,72 +86,8 @@ if {$stage eq "floorplan"} {
 }
 
 # Scan chains, traced through buffers and inverters
-proc scan_loads {net} {
-  set found {}
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [plain_name $bterm]]} {
-        lappend found [list port [plain_name $bterm]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
 
-set chained 0
-set chain_errors {}
-set lengths {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
-  set length 0
-  set end ""
-  while {1} {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      lappend chain_errors "chain $chain forks or stops after $length flops"
-      break
-    }
-    lassign [lindex $loads 0] kind object
-    if {$kind eq "port"} {
-      set end $object
-      break
-    }
-    incr length
-    set net [[$object findITerm QN] getNet]
-  }
-  if {$end ne "" && $end ne "scan_out\[$chain\]"} {
-    lappend chain_errors "chain $chain ends on $end"
-  }
-  lappend lengths $length
-  incr chained $length
-}
-set flops [llength [lsearch -all [lmap inst [$block getInsts] {string match SDFH* [[$inst getMaster] getName]}] 1]]
-result scan_chains [expr {[llength $chain_errors] == 0 && $chained == $flops && [tcl::mathfunc::max {*}$lengths] <= 400}] \
-  "lengths $lengths, $chained of $flops flops on chains (400 a chain at most) $chain_errors"
+check_chains $block
 
 # Lane columns
 set lane_errors {}
@@ -212,7 +127,4 @@ foreach inst [$block getInsts] {
 result lane_columns [expr {[llength $lane_errors] == 0 && $output_registers == 480}] \
   [format "%d output registers, farthest %.2f um from its port (6 um at most) %s" $output_registers $farthest [lrange $lane_errors 0 4]]
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish_checks

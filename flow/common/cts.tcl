@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Trunks of the design's own, which the tree balances against
+if {$::env(CLOCK_TRUNK_TCL) ne ""} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+
 # Tree of BUFx12-class buffers on M5 wires
 # The skew bound keeps the registers on port paths near the mean arrival that the budgets count from.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
@@ -54,6 +59,11 @@ foreach iterm $held_pins {
   set leaf [[$nearest findITerm CLK] getNet]
   $iterm connect $leaf
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$nearest getName]"
+}
+
+# Clock nets above the leaves on the upper layers, where the level asks for it
+if {$::env(CLOCK_LAYERS) ne ""} {
+  source $::env(CLOCK_LAYERS_HOOK)
 }
 
 # Fences placed the feeders. The cells of the repair go where there is room, since hold cells for

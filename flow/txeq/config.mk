@@ -19,9 +19,11 @@ MACRO_GDS := build/txeq_tile/final.gds
 # The platform's SRAM models come with no layout
 GDS_ALLOW_EMPTY := fake.*
 
-# The SRAMs hang on the register tree, and the tiles get the tree's own balance against their
-# insertion delay.
+# The SRAMs hang on the register tree. The tiles' clock pins get a trunk of their own, and the
+# tree balances the registers against it and the tiles' insertion delay.
 REGISTER_TREE_MACROS := fakeram_256x128 fakeregfile_128x64
+CLOCK_TRUNK_TCL := flow/txeq/clock_trunk.tcl
+CLOCK_LAYERS := M5-M7
 
 # The port budgets count from the mean arrival of a 550 ps tree, so each input needs about 60 ps of
 # hold at both corners. Hold repair may use the regular-Vt delay cells, which the default list bars.
@@ -48,6 +50,6 @@ TAPS_TCL :=
 # Placement
 SCAN_CHAINS := 16
 PRE_PLACE_TCL := flow/txeq/feed.tcl
-POST_PLACE_TCL :=
+POST_PLACE_TCL := flow/txeq/port_buffers.tcl
 PLACE_DENSITY := 0.62
 PLANT_TCL := flow/txeq/plant_notch_cell.tcl

@@ -98,7 +98,7 @@ set foot_top [expr {$margin_bottom + [snap_up [expr {$strip_bottom + $strip_heig
 # The F2 rows are 10.8 um, since each F2 register gets a strong driver beside it for the feed.
 lassign [master_size fakeram_256x128] sram_width sram_height
 lassign [master_size fakeregfile_128x64] regfile_width regfile_height
-set f1_height 5.94
+set f1_height 7.02
 set f2_height 10.8
 set sram_gap 1.08
 set band_height [snap_up [expr {$f2_height + $sram_gap + $sram_height + $sram_gap + $f1_height}] $row_height]

@@ -23,7 +23,8 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # Clock and AXI clock phase on the band's east edge, facing the clock generation block
-set clock_y [expr {0.012 + floor(($foot_top + $band_top) / 2 / 0.048) * 0.048}]
+# The clock enters at the foot of that edge, next to the strip where its trunk to the tiles runs.
+set clock_y [expr {0.012 + ceil(($foot_top + 2.0) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M4 -location [list [expr {$band_east - 0.1}] $clock_y] -pin_size {0.2 0.024}
 place_pin -pin_name aclk_en -layer M4 -location [list [expr {$band_east - 0.1}] [expr {$clock_y - 1.536}]] \
   -pin_size {0.2 0.024}
