@@ -46,9 +46,9 @@ step_fails() {
   fi
 }
 
-# Function: lock, design, bench, coverage and mutants of the top, whose bench tests the tiles where
-# they stand
+# Function: lock, design, bench, coverage and mutants of the top, and of the tile with its own bench
 step function signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$THREADS"
+step tile_function signoff run signoff/txeq_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function -j "$THREADS"
 
 # Main partition through global placement, its equivalence with the RTL, early sign-off and own checks
 step tile_place make LEVEL=txeq_tile THREADS="$THREADS" place
