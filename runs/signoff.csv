@@ -1,0 +1,14 @@
+name,figure,value
+txeq_tile,bench_cycles,6056
+txeq_tile,cell_area_um2,3535.55
+txeq_tile,core_area_um2,5615.34
+txeq_tile,die_area_um2,5643.92
+txeq_tile,excepted_endpoints,0
+txeq_tile,exceptions,2
+txeq_tile,hold_slack_ns,0.010714
+txeq_tile,period_ns,0.941
+txeq_tile,power_mw,20.724
+txeq_tile,setup_slack_ns,0.041671
+txeq_tile,synth_cells,21793
+txeq_tile,timed_endpoints,12156
+txeq_tile,wire_length_um,223526
