@@ -116,6 +116,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, on the placed design"
 
 # Supply feed points where the chip's M8 straps, 21.6 um apart, cross the M7 mesh
+# (written by scripts/power_sources.py from the top's floorplan DEF)
 [power]
 mode = "func"
 sources.VDD = [

@@ -7,8 +7,10 @@ source flow/common/corners.tcl
 
 # Macros on the register tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
-# registers that talk to them. Their clock pins leave the clock net for the build and join the leaf
-# net of the nearest register afterwards, so they arrive with the registers around them.
+# registers that talk to them. Their clock pins leave the clock net for the build and afterwards
+# get a leaf buffer of their own, beside the pin and driven like the leaf of the nearest register,
+# so they arrive with the registers around them. Hung on that leaf itself, the register file's pins
+# took a long wire from the F1 rows and left the leaf with 94 ps of slew at TT.
 set block [ord::get_db_block]
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -41,7 +43,8 @@ if {$::env(CLOCK_TRUNK_TCL) ne ""} {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 20
 
-# Held pins onto the leaf net of the nearest register
+# Held pins on leaf buffers of their own
+set macro_leaves 0
 foreach iterm $held_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
@@ -57,8 +60,21 @@ foreach iterm $held_pins {
     }
   }
   set leaf [[$nearest findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$nearest getName]"
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  set name macro_leaf_[incr macro_leaves]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name, driven as [$leaf getName] beside [$nearest getName]"
 }
 
 # Clock nets above the leaves on the upper layers, where the level asks for it

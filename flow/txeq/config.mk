@@ -45,7 +45,7 @@ MAX_ROUTING_LAYER := M7
 FLOORPLAN_TCL := flow/txeq/floorplan.tcl
 PINS_TCL := flow/txeq/pins.tcl
 PDN_TCL := flow/txeq/pdn.tcl
-TAPS_TCL :=
+TAPS_TCL := flow/txeq/taps.tcl
 
 # Placement
 SCAN_CHAINS := 16

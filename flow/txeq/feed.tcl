@@ -96,13 +96,69 @@ set_dont_touch $feed_nets
 puts "feed nets: [llength $feed_nets]"
 
 # Code ports
-# Each tile's output register drives its code pin, and the port lies straight under it. A port
-# buffer could only stand in the strip, a tile's height up and back, so these nets are left as
-# they are.
+# Each port gets a buffer in the rows under its tile, centred under the tile's code pin and
+# port, which share one M3 track. Neighbouring pins are 0.108 um apart and a buffer is 0.27 um
+# wide, so consecutive pins take consecutive rows of the five.
+set site_width 0.054
+set row_height 0.27
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set code_nets {}
-foreach bterm [$block getBTerms] {
-  if {[string match code_data* [$bterm getName]]} {
-    lappend code_nets [get_nets [[$bterm getNet] getName]]
+set code_buffers {}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_site {taken y left width} {
+  while {1} {
+    set clash 0
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        lassign $span x1 x2
+        if {$left < $x2 && $left + $width > $x1} {
+          set clash 1
+          set left $x2
+        }
+      }
+    }
+    if {!$clash} {
+      return $left
+    }
   }
 }
-set_dont_touch $code_nets
+
+foreach bterm [$block getBTerms] {
+  if {![regexp {^code_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name code_buffer -net_name code]
+  set inst [$block findInst [get_full_name $buffer]]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set left [expr {round(($x - $width / 2) / $site_width) * $site_width}]
+  set row [expr {($bit % 480) % 5}]
+  set y [ord::microns_to_dbu [expr {$core_bottom + $row * $row_height}]]
+  foreach site_row [$block getRows] {
+    if {[[$site_row getBBox] yMin] == $y} {
+      $inst setOrient [$site_row getOrient]
+    }
+  }
+  set left [free_site $taken $y [ord::microns_to_dbu $left] [[$inst getMaster] getWidth]]
+  dict lappend taken $y [list $left [expr {$left + [[$inst getMaster] getWidth]}]]
+  $inst setLocation $left $y
+  $inst setPlacementStatus FIRM
+  lappend code_buffers $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend code_nets [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+set_dont_touch [concat $code_nets [lmap inst $code_buffers {get_cells [$inst getName]}]]
+puts "code port buffers: [llength $code_buffers]"

@@ -125,9 +125,13 @@ puts [format "die %.3f x %.3f um, tiles %.3f x %.3f um at a pitch of %.3f um (ch
 puts [format "foot top %.3f um, strip %.3f um, band %.3f x %.3f um (%.1f by area, %.1f by macros)" \
   $foot_top [expr {$foot_top - $strip_bottom}] $band_width $band_height $band_by_area $band_by_macros]
 
+# Rows under the tiles hold the code ports' buffers. The row right under the tiles stays empty,
+# since its upper rail would lie on the tiles' edge, where the grid puts no vias.
+set port_rows 6
+set core_bottom [expr {$margin_bottom - $port_rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_bottom $core_right $core_top]
+  -core_area [list $margin_x $core_bottom $core_right $core_top]
 
 # Notch for the PHY's clock generation block
 # Rows of the band end at the notch's west edge, and so does the top row of the strip below it,
