@@ -1,5 +1,7 @@
 include = "signoff/txeq.limits.toml"
 design = "design.json"
+# The top is several times the tile, so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/txeq/synth.v"
