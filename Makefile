@@ -183,6 +183,13 @@ check-bad: $(BUILD)/place.odb
 	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/moved.odb $(call run_layout,plant_moved,$(PLANT_TCL))
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(PLANT_DIR)/moved.odb)
 
+# More planted faults: cells swapped to SLVT, every cell doubled, and chain 0 cut at its first flop
+check-bad-%: $(BUILD)/place.odb
+	@mkdir -p $(PLANT_DIR)
+	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/$*.odb PLANT_KIND=$* \
+	  $(call run_layout,plant_$*,flow/checks/plant_cells.tcl)
+	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(PLANT_DIR)/$*.odb)
+
 # Flat timing of a level with hardened blocks, each corner and mode in a session of its own
 FLAT_RUNS ?= SS_func SS_shift FF_func FF_shift
 FLAT_NETLIST ?= $(BUILD)/final.v

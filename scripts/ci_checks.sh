@@ -57,6 +57,9 @@ step tile_early make LEVEL=txeq_tile THREADS="$THREADS" early
 step tile_check make LEVEL=txeq_tile THREADS="$THREADS" check
 step tile_constrained make LEVEL=txeq_tile THREADS="$THREADS" check-constrained
 step_fails tile_check_planted_move "FAIL lane_columns" make LEVEL=txeq_tile THREADS="$THREADS" check-bad
+step_fails tile_check_planted_vt "FAIL slvt_share" make LEVEL=txeq_tile THREADS="$THREADS" check-bad-vt
+step_fails tile_check_planted_area "FAIL utilization" make LEVEL=txeq_tile THREADS="$THREADS" check-bad-area
+step_fails tile_check_planted_chain "FAIL scan_chains" make LEVEL=txeq_tile THREADS="$THREADS" check-bad-chain
 step_fails tile_constrained_planted_gap "constraints leave endpoints untimed" make LEVEL=txeq_tile THREADS="$THREADS" check-constrained-bad
 
 # Top through global placement on the tile's views, and its early sign-off
@@ -64,7 +67,10 @@ step tile_views make LEVEL=txeq_tile THREADS="$THREADS" views
 step top_place make LEVEL=txeq THREADS="$THREADS" place
 step top_early make LEVEL=txeq THREADS="$THREADS" early
 step top_check make LEVEL=txeq THREADS="$THREADS" check
-step_fails top_check_planted_notch "FAIL" make LEVEL=txeq THREADS="$THREADS" check-bad
+step_fails top_check_planted_notch "FAIL notch" make LEVEL=txeq THREADS="$THREADS" check-bad
+step_fails top_check_planted_vt "FAIL slvt_share" make LEVEL=txeq THREADS="$THREADS" check-bad-vt
+step_fails top_check_planted_area "FAIL utilization" make LEVEL=txeq THREADS="$THREADS" check-bad-area
+step_fails top_check_planted_chain "FAIL scan_chains" make LEVEL=txeq THREADS="$THREADS" check-bad-chain
 
 # Scan shift through the tile's chains, and the four-state reset simulation of the RTL
 step tile_scan_sim make LEVEL=txeq_tile THREADS="$THREADS" scan-sim
