@@ -7,7 +7,9 @@ requirements and the plan alone. Every finding came with a concrete failing
 case and was accepted, and the design carries every fix. Rows DR-1 to DR-12
 come from the first review and R2-1 to R2-4 from the second. Rows R3-1 to
 R3-4 were found later, in the RTL and in layout, and each of them changed the
-design as well.
+design as well. Rows R4-1 to R4-8 come from the whole sign-off runs and the
+second series of top layouts. R4-6 to R4-8 are still open, and
+``signoff/pending`` carries them with their figures.
 
 The last column names what covers the row. A testbench run is named by its
 ``+test`` argument (for example ``test=reload``). A flow step is named by
@@ -235,3 +237,67 @@ level and stage, with its result where it has run.
      - serious
      - Repair runs in both modes at SS and FF.
      - Tile sign-off, pass 2: hold +9.8 ps at FF.
+   * - R4-1
+     - Left to the tree builder, the tiles' clock pins were 288 ps deep at
+       SS, so the top's registers waited until 560 ps and every input paid
+       about 56 ps of derate on its hold check.
+     - serious
+     - A trunk of four low-Vt buffers from the clock port, now at the foot
+       of the band's east edge, feeds the tiles' pins at 187 ps. The tree
+       balances the registers against it and the tiles' insertion delay.
+     - Run top_route_5: clock latency 446 ps, skew 21 ps; flat timing.
+   * - R4-2
+     - Hold repair swapped the symbol ports' own buffers for HB1 cells,
+       which drove the wire to F1 with 384 ps of slew and missed setup by
+       103 ps.
+     - serious
+     - The input port buffers are kept as placed, and hold cells go behind
+       them.
+     - Run top_route_4: setup +10.4 ps at SS.
+   * - R4-3
+     - Sign-off's electrical check found all 3,840 code ports driven
+       straight by the tiles' pins (R3-3).
+     - serious
+     - Five rows under the tiles hold one BUFx2 for each code port, under
+       its tile pin and its port. The row next to the tiles stays empty,
+       since its upper rail lies on the tiles' edge, where the grid has no
+       vias.
+     - Run top_route_5: port buffers pass.
+   * - R4-4
+     - The register file's clock pins hung on an F1 register's leaf, 30 um
+       away, and left that leaf with 94 ps of slew at TT, against 60.
+     - serious
+     - Each SRAM and register file clock pin gets a leaf buffer of its own
+       beside it, driven like the nearest register's leaf.
+     - Run top_route_5: clock slew 26.7 ps at TT.
+   * - R4-5
+     - Eleven mutants of the tile's input registers changed only the tile's
+       neighbour windows and the codes right after a reset, which the top's
+       bench can never show. The tile's mutants failed their bar (10 of 20
+       control mutants caught, against 14).
+     - serious
+     - The tile has a bench of its own, at its ports, with short resets and
+       coefficient rows around every release.
+     - Tile whole sign-off run: 20 of 20 control mutants caught, PASS.
+   * - R4-6
+     - The platform's abstract of ``fakeregfile_128x64`` ends its M4 supply
+       straps 24 nm from the ends of every third signal pin, and no M4 wire
+       into those pins meets the end-of-line rule.
+     - serious, open
+     - None yet. It needs a memory view with pin access, or a register file
+       of another shape.
+     - Run top_route_5: about 200 router markers and the VDD to VSS short.
+   * - R4-7
+     - At the south edge of the F1 rows, above the SRAMs, some 1,300 F1
+       outputs climb to cross the SRAMs. The router leaves shorts there, and
+       the rows carry the worst static drop.
+     - serious, open
+     - None yet. A larger gap above the SRAMs did not help.
+     - Run top_route_5: about 500 router markers, IR drop 2.78%.
+   * - R4-8
+     - The global route spreads the feed over every M6 track above the
+       tiles, so a feed net to a far tile runs up to 330 um east and two
+       drops of up to 110 um, with no repeater, and reaches 1.1 ns of slew.
+     - serious, open
+     - None yet. Repeaters in the strip, or tracks planned by length.
+     - Run top_route_5: 754 pins over the slew limit at TT.

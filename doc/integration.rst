@@ -25,16 +25,17 @@ Coordinates are in um from the south-west corner of the bounding box.
      - Box
      - Notes
    * - bounding box
-     - (0, 0) to (442.368, 221.13)
-     - 66,057 um2 inside the L
+     - (0, 0) to (442.368, 222.21)
+     - 66,206 um2 inside the L
    * - foot
      - full width, y = 0 to 116.91
-     - the eight tiles from y = 2.16 to 108.81, the feeder strip above
+     - the code port buffers from y = 0.54, the eight tiles from y = 2.16 to
+       108.81, the feeder strip above
    * - upper band
-     - x = 0 to 137.592, y = 116.91 to 221.13
+     - x = 0 to 137.592, y = 116.91 to 222.21
      - SRAMs, register file and the top's logic
    * - notch
-     - (137.592, 116.91) to (442.368, 221.13)
+     - (137.592, 116.91) to (442.368, 222.21)
      - free for the clock generation block
 
 The block places no cell in the notch and routes nothing there on M1 to M7.
@@ -65,11 +66,12 @@ Pins
      - on M4 and M6
    * - ``clk``, ``aclk_en``
      - east edge of the band, facing the notch
-     - on M4, at y = 168.49 and 166.96
+     - on M4, at y = 118.956 and 117.42
    * - ``code_data``
      - south edge, under the tiles
      - on M3, straight under each tile's code pin, six pins to a 0.648 um
-       lane column, in serializer order (pin-major, lane 0 west)
+       lane column, in serializer order (pin-major, lane 0 west), each
+       driven by a BUFx2
    * - VDD, VSS
      - M7 straps
      - see Supply
@@ -145,10 +147,10 @@ back-channel inputs.
 Codes and serializers
 =====================
 
-The serializers must abut the south edge. The codes have a budget of 360 ps
-and are driven straight from the tiles' output registers, with no buffer in
-the top, and the constraints put 1.5 fF on each code pin (one flop input and
-a few microns of wire). A longer wire or a heavier load on a code pin has to
+The serializers must abut the south edge. The codes have a budget of 360 ps.
+Each leaves a tile's output register through one BUFx2 in the rows under the
+tiles, about 1.5 um from its port, and the constraints put 1.5 fF on each
+code pin (one flop input and a few microns of wire). A longer wire or a heavier load on a code pin has to
 be timed again at chip level.
 
 

@@ -546,22 +546,23 @@ south-west corner.
      - 52.92 x 106.65
      - 80 lane columns, coefficient registers, scan logic
    * - foot
-     - 440.208 x 114.75 of core, y = 2.16 to 116.91
-     - eight tiles, seven channels of 2.376 um, the feeder strip
+     - 440.208 x 116.37 of core, y = 0.54 to 116.91
+     - five rows of code port buffers, the eight tiles from y = 2.16,
+       seven channels of 2.376 um, the feeder strip
    * - feeder strip
      - 8.1 high (30 rows), y = 108.81 to 116.91
      - F3 and relay 2 in fences above each tile, tracks under the notch
    * - upper band
-     - 136.512 x 103.14, from x = 1.08 and y = 116.91
+     - 136.512 x 104.22, from x = 1.08 and y = 116.91
      - F1, F2, relay 1, four SRAMs, the register file, capture, LMS and
        AXI logic
    * - notch
-     - 304.776 x 104.22, from (137.592, 116.91)
+     - 304.776 x 105.3, from (137.592, 116.91)
      - nothing of the block. It has no rows and a placement blockage, and
        M1 to M7 are blocked in it
    * - die
-     - 442.368 x 221.13 bounding box
-     - 66,057 um2 inside the L, of which 64,594 um2 is core
+     - 442.368 x 222.21 bounding box (98,299 um2)
+     - 66,206 um2 inside the L, of which 65,454 um2 is core
 
 Ports
 -----
@@ -571,10 +572,12 @@ is the only north edge left by the notch. Each tile's 160 symbol bits take an
 eighth of the west 123.6 um of that edge, in bit order, so that they enter
 above the path to the tile's F3. ``rst_n`` and the AXI ports take the last
 14 um at the east end. The back-channel and the scan ports are on the west
-edge above the tiles. ``clk`` and ``aclk_en`` come in on M4 at the middle of
-the band's east edge, facing the clock generation block in the notch. The
-codes leave on the south edge straight under the tiles' code pins, on the
-same layer, in serializer order. No other pin faces the notch, and the
+edge above the tiles. ``clk`` and ``aclk_en`` come in on M4 at the foot of
+the band's east edge (y = 118.956 and 117.42), facing the clock generation
+block in the notch and next to the strip, where the clock trunk to the tiles
+starts. The codes leave on the south edge straight under the tiles' code
+pins, on the same layer, in serializer order, each through a buffer in the
+rows under the tiles. No other pin faces the notch, and the
 die's east edge has none.
 
 Tiles
@@ -630,8 +633,10 @@ The tile's pins are placed as follows.
 Upper band
 ----------
 
-F1 takes 5.94 um (22 rows) along the band's north edge, under the symbol
-pins and above the SRAMs. The four SRAMs stand upright in two mirrored pairs
+F1 takes 7.02 um (26 rows) along the band's north edge, under the symbol
+pins and above the SRAMs. The symbol ports' own buffers stay where placement
+put them, next to the pins, and hold repair adds its cells behind them
+(R4-2). The four SRAMs stand upright in two mirrored pairs
 (``MY`` then ``R0``) at y = 129.024, with 1.08 um of rows above and below
 them. Each pair has its pin edges facing a channel of 18.144 um, which holds
 the capture and LMS logic close to the back-channel on the west edge. The
@@ -654,8 +659,13 @@ The symbol feed and relay 1 of the coefficient bus run from the F2 fence
 east over the tiles on M6 and down to the F3 fences, 2.7 um high and 2.16 um
 above each tile. The longest feed net reaches tile 7, about 330 um from F2.
 The top routes on M1 to M7 and crosses the tiles on M6 (horizontal) and M7
-(vertical). The code outputs are driven straight from the tiles' output
-registers to the ports 2.16 um below, with no port buffers (R3-3).
+(vertical). The feed carries no repeaters, and the nets to the far tiles are
+over the slew limit (R4-8). The core reaches 1.62 um below the tiles, and
+five rows there hold one BUFx2 for each code port, placed under the tile's
+code pin and the port, which share an M3 track. Consecutive pins take
+consecutive rows, so buffers in a row stand 0.54 um apart. The row next to
+the tiles stays empty, because its upper rail would lie on the tiles' edge,
+where the grid puts no vias (R4-3).
 
 Supply
 ------
@@ -673,10 +683,16 @@ Clock tree
 ----------
 
 The top's tree drives its own flops, the SRAM clock pins and the clock pins of
-the eight tiles. The SRAM clock pins hang on the register tree rather than on
-a separate macro tree. The tree is balanced against each tile's internal
-insertion delay as the tile's timing view gives it, so that the top's flops
-and the tiles' registers see the clock at the same time. F3 to T1 is a path
+the eight tiles. The tiles' pins hang on a trunk of their own: four low-Vt
+buffers from the clock port along the strip, to its middle and then to the
+middle of each half of the row of tiles (R4-1). The tree builder balances
+the top's registers against that trunk and the tile's internal insertion
+delay as the tile's timing view gives it, so that the top's flops and the
+tiles' registers see the clock at the same time. At SS the tiles' pins see
+the clock at 187 ps and the top's registers at about 446 ps. Each SRAM and
+register file clock pin gets a leaf buffer of its own beside it, driven like
+the leaf of the nearest register, so the macros arrive with the registers
+around them (R4-4). The trunks above the leaves are routed on M5 to M7. F3 to T1 is a path
 of a few microns. If the tiles were clocked 85 ps after the top's flops,
 hold would fail at FF by about 45 ps on all 1,280 symbol bits (DR-12). Flat
 timing across both levels checks this path. ``aclk`` is a branch of the same
@@ -730,7 +746,9 @@ at least 2 um, rounded up to the 0.432 um grid. The channel is then
 1.296 um by the grid) the die is 1.296 + 7 x 55.296 + 52.92 + 1.08 =
 442.368 um wide.
 
-The tiles take y = 2.16 to 108.81. The strip above them is 8.1 um (30 rows),
+The tiles take y = 2.16 to 108.81. Under them, from y = 0.54, six rows of
+core hold the code port buffers in five of them (3,840 x 0.27 um of row
+length in 5 x 440 um, 47%). The strip above the tiles is 8.1 um (30 rows),
 enough for the F3 fences and the tracks of the other nets that run east
 under the notch, so the foot ends at y = 116.91.
 
@@ -738,15 +756,17 @@ Band
 ----
 
 The band's height comes from its rows and macros, 10.8 um of F2 rows, the
-84 um SRAMs with 1.08 um of rows above and below, and 5.94 um of F1 rows.
-That is 102.9 um, rounded up to 382 rows, or 103.14 um.
+84 um SRAMs with 1.08 um of rows above and below, and 7.02 um of F1 rows.
+That is 103.98 um, rounded up to 386 rows, or 104.22 um. F1 had 5.94 um at
+first. The hold cells of 1,281 inputs did not fit there (runs top_route_1
+and top_route_2).
 
 Its width is the larger of what the area and the macros need.
 
 * At 52%, the top's cells (3,030 um2 after the scan swap) and the SRAMs
   (5,899 um2) need 17,171 um2 of free area. The foot leaves 3,589 um2 free
-  around the tiles, so the band would need (17,171 - 3,589) / 103.14 =
-  131.7 um.
+  around the tiles, so the band would need (17,171 - 3,589) / 104.22 =
+  130.3 um.
 * The macros need two mirrored pairs of 16.72 + 18.144 + 16.72 um, a
   0.432 um gap, 12.1 um of logic, the 8.36 um register file and 12.1 um of
   logic, which is 136.2 um.
@@ -758,12 +778,13 @@ in (DR-10).
 Top utilization
 ---------------
 
-The L's core is 64,594 um2. The tiles take 8 x 52.92 x 106.65 = 45,151 um2
-and the channels 7 x 2.376 x 106.65 = 1,774 um2, which leaves 17,669 um2 for
-the top. Its cells and SRAMs (8,929 um2) fill 50.5% of that at the
-floorplan, and 55.6% after placement.
+The L's core is 65,454 um2. The tiles take 8 x 52.92 x 106.65 = 45,151 um2
+and the channels 7 x 2.376 x 106.65 = 1,774 um2, which leaves 18,529 um2 for
+the top. Its cells and SRAMs (8,927 um2 before the port buffers) fill 48.2%
+of that at the floorplan, and the routed top's cells and SRAMs (10,786 um2)
+58.2%.
 
-The L covers 66,057 um2 against the plan's 57,800 um2, because the tiles came
+The L covers 66,206 um2 against the plan's 57,800 um2, because the tiles came
 out 106.65 um high instead of the planned 91.8 um.
 
 North edge
@@ -875,10 +896,10 @@ Synthesis runs at SS. Areas after the scan swap count every flop as
      - 3,537 um2
    * - tile utilization, routed
      - 58% at the start
-     - 63.6%
+     - 63.0%
    * - tile SLVT share, routed
      - at most 25%
-     - 12.6%
+     - 11.1%
    * - top cells of its own, synthesized
      - 14,000
      - 16,647
@@ -894,19 +915,43 @@ Synthesis runs at SS. Areas after the scan swap count every flop as
    * - SRAM area
      - 5,899 um2
      - 5,899 um2
+   * - top SLVT share, routed
+     - at most 25%
+     - 6.1%
    * - top utilization
      - 52% at the start
-     - 50.5% at the floorplan, 55.6% after placement
+     - 48.2% at the floorplan, 58.2% routed
+
+
+RTL freeze
+==========
+
+The RTL is frozen. The files in ``rtl/`` and the memory models in
+``models/`` stay as they are at commit ``4fe58fe``, their last change. The
+whole sign-off runs of both levels called for no change to them: every miss
+of the top is in the layout, and the tile's surviving mutants were caught by
+a testbench of the tile's own rather than by a change to the design (R4-5).
+From here on a change to the RTL is an ECO, with its patch in ``eco/``.
+
+The outline is the L of the floorplan above: a bounding box of
+442.368 x 222.21 um (98,299 um2, sign-off's ``die_area_um2``), less the
+notch of 304.776 x 105.3 um at the north-east corner from (137.592, 116.91).
+The L covers 66,206 um2.
 
 
 Sign-off status
 ===============
 
-On the routed tile the checks for logic, timing, placement, macros, the
-power grid, antennas, routing, DRC and LVS pass, with setup slack of +27.6 ps
-at SS and hold slack of +9.8 ps at FF, and a separate run of gate-level
-simulation, power (15.8 mW) and IR drop (0.22%) passes too. The first pass
-failed shift-mode hold at FF by 0.2 ps (R3-4). The routed top does not pass
-yet: setup misses by 80.5 ps at SS on the symbol inputs into F1, and the F1
-rows and the register file's pin edge carry routing shorts, slew misses and
-an IR drop of 2.17%. The README and the run records carry the figures.
+The tile is signed off. Its whole run passes all 26 checks that apply, with
+setup slack of +41.7 ps at SS, hold slack of +10.7 ps at FF, 20.7 mW on the
+tile bench's workload and an IR drop of 0.21% (run tile_signoff_1).
+
+The top is not. Its whole run passes 23 checks, among them the function,
+equivalence, crossings, clock tree, power and levels checks, and leaves six
+open: two scan outputs of tile 7 miss setup by 16.2 ps and three F3 to
+tile 6 paths miss hold by 2.2 ps; 754 pins of the unrepeated feed are over
+the slew limit; the router leaves 786 markers and LVS finds 86 shorts; the
+deck finds 75 rule faults; and the static drop is 2.78%. The shorts, faults
+and the worst drop lie at the south edge of the F1 rows and at the register
+file's pin edge (R4-6 to R4-8). ``signoff/pending`` lists each with its
+figure, and the run records carry the causes (run top_signoff_1).

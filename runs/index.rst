@@ -15,9 +15,19 @@ top_place_1 (strip)    7e19a79  global route    -1,155     n/a     n/a       n/a
 top_place_1 (F2 rows)  7e19a79  global route    +43.8      0       +27.6     0           n/a    3,924 um2
 top_route_1 (B)        dbe3feb  route, GDS      -1.9       n/a     +3.6      1 edge      423    4,549 um2
 top_route_1 (C)        dbe3feb  route, GDS      -80.5      n/a     +9.2      1 edge      326    4,397 um2
+tile_signoff_1         fff5f83  whole sign-off  +41.7      0       +10.7     93 edges    0      3,536 um2
+top_route_2            dca919b  route           -103 GR    n/a     -50.6 GR  n/a         409    n/a
+top_route_3            dca919b  route           -47.0 GR   n/a     +9.2 GR   n/a         605    n/a
+top_route_4            c0e71fd  route, GDS      +10.4      n/a     +9.1      n/a         607    n/a
+top_route_5            e50f7b4  route, GDS      -16.2      n/a     -2.2      n/a         721    4,894 um2
+top_signoff_1          f262117  whole sign-off  -16.2      n/a     -2.2      n/a         786    4,894 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
 extracted layout. Overflow counts global-route edges over the adjusted capacity, with raw capacity
 free. The top's WNS leaves out eight scan_en endpoints that the flow's constraints then left free
 (see top_place_1).
+
+Runs top_route_2 and top_route_3 were made on the working tree over the commit named, with the
+changes that commit c0e71fd then took in; the lettered trials of that series are in
+``runs/top_route_2.rst``. The router markers of top_signoff_1 are sign-off's count.
