@@ -220,7 +220,8 @@ ci:
 
 # Every result from the committed files: both levels to GDS with views and pictures, the whole
 # sign-off run of each, flat timing and the own simulations. Every step runs, and any failure
-# fails the target.
+# fails the target. Flat timing reads sign-off's parasitics of the top, since the flow's own
+# extraction refuses a layout with shorts.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
@@ -228,7 +229,8 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq finish picture || status=1; \
 	signoff run signoff/txeq.toml || status=1; \
-	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim \
+	  FLAT_PARASITICS=build/signoff/txeq/parasitics || status=1; \
 	exit $$status
 
 clean-level:
