@@ -25,6 +25,15 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route
 estimate_parasitics -global_routing
+
+# A second round of hold repair, where the level asks for it: the new global route can move the
+# estimates of paths that the first round had just mended.
+for {set round 1} {$round < $::env(HOLD_ROUNDS)} {incr round} {
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+}
 report_stage groute
 report_corners groute
 

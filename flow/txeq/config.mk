@@ -25,8 +25,10 @@ REGISTER_TREE_MACROS := fakeram_256x128 fakeregfile_128x64
 CLOCK_TRUNK_TCL := flow/txeq/clock_trunk.tcl
 CLOCK_LAYERS := M5-M7
 
-# The port budgets count from the mean arrival of a 550 ps tree, so each input needs about 60 ps of
+# The port budgets count from the mean arrival of a 450 ps tree, so each input needs about 50 ps of
 # hold at both corners. Hold repair may use the regular-Vt delay cells, which the default list bars.
+# A second round after the second global route mends the paths whose estimates that route moved.
+HOLD_ROUNDS := 2
 HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Flat timing reads the tile's own netlist and parasitics in place of its views.
