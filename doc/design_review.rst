@@ -7,7 +7,7 @@ requirements and the plan alone. Every finding came with a concrete failing
 case and was accepted, and the design carries every fix. Rows DR-1 to DR-12
 come from the first review and R2-1 to R2-4 from the second. Rows R3-1 to
 R3-4 were found later, in the RTL and in layout, and each of them changed the
-design as well. Rows R4-1 to R4-8 come from the whole sign-off runs and the
+design as well. Rows R4-1 to R4-9 come from the whole sign-off runs and the
 second series of top layouts. R4-6 to R4-8 are still open, and
 ``signoff/pending`` carries them with their figures.
 
@@ -301,3 +301,10 @@ level and stage, with its result where it has run.
      - serious, open
      - None yet. Repeaters in the strip, or tracks planned by length.
      - Run top_route_5: 754 pins over the slew limit at TT.
+   * - R4-9
+     - The route stage's hold repair met every end on the first global
+       route, but the second global route, after legalizing, moved three F3
+       to tile 6 paths to -4.6 ps, and sign-off read -2.2 ps.
+     - serious
+     - A second round of hold repair on the new routes at the top.
+     - Run top_signoff_2: hold +11.5 ps at FF, setup +31.6 ps at SS.

@@ -781,8 +781,8 @@ Top utilization
 The L's core is 65,454 um2. The tiles take 8 x 52.92 x 106.65 = 45,151 um2
 and the channels 7 x 2.376 x 106.65 = 1,774 um2, which leaves 18,529 um2 for
 the top. Its cells and SRAMs (8,927 um2 before the port buffers) fill 48.2%
-of that at the floorplan, and the routed top's cells and SRAMs (10,786 um2)
-58.2%.
+of that at the floorplan, and the routed top's cells and SRAMs (10,933 um2)
+59.0%.
 
 The L covers 66,206 um2 against the plan's 57,800 um2, because the tiles came
 out 106.65 um high instead of the planned 91.8 um.
@@ -917,10 +917,10 @@ Synthesis runs at SS. Areas after the scan swap count every flop as
      - 5,899 um2
    * - top SLVT share, routed
      - at most 25%
-     - 6.1%
+     - 4.0%
    * - top utilization
      - 52% at the start
-     - 48.2% at the floorplan, 58.2% routed
+     - 48.2% at the floorplan, 59.0% routed
 
 
 RTL freeze
@@ -946,12 +946,12 @@ The tile is signed off. Its whole run passes all 26 checks that apply, with
 setup slack of +41.7 ps at SS, hold slack of +10.7 ps at FF, 20.7 mW on the
 tile bench's workload and an IR drop of 0.21% (run tile_signoff_1).
 
-The top is not. Its whole run passes 23 checks, among them the function,
-equivalence, crossings, clock tree, power and levels checks, and leaves six
-open: two scan outputs of tile 7 miss setup by 16.2 ps and three F3 to
-tile 6 paths miss hold by 2.2 ps; 754 pins of the unrepeated feed are over
-the slew limit; the router leaves 786 markers and LVS finds 86 shorts; the
-deck finds 75 rule faults; and the static drop is 2.78%. The shorts, faults
-and the worst drop lie at the south edge of the F1 rows and at the register
-file's pin edge (R4-6 to R4-8). ``signoff/pending`` lists each with its
-figure, and the run records carry the causes (run top_signoff_1).
+The top is not. Its whole run passes 24 checks, among them the function,
+equivalence, crossings, timing, clock tree, power and levels checks, with
+setup slack of +31.6 ps at SS and hold slack of +11.5 ps at FF. Five stay
+open: 772 pins of the unrepeated feed are over the slew limit; the router
+leaves 764 markers and LVS finds 103 shorts; the deck finds 58 rule faults;
+and the static drop is 2.80%. The shorts, faults and the worst drop lie at
+the south edge of the F1 rows and at the register file's pin edge (R4-6 to
+R4-8). ``signoff/pending`` lists each with its figure, and the run records
+carry the causes (run top_signoff_2).

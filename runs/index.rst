@@ -21,6 +21,8 @@ top_route_3            dca919b  route           -47.0 GR   n/a     +9.2 GR   n/a
 top_route_4            c0e71fd  route, GDS      +10.4      n/a     +9.1      n/a         607    n/a
 top_route_5            e50f7b4  route, GDS      -16.2      n/a     -2.2      n/a         721    4,894 um2
 top_signoff_1          f262117  whole sign-off  -16.2      n/a     -2.2      n/a         786    4,894 um2
+top_route_6            b1fd627  route, GDS      +31.6      0       +11.5     n/a         714    5,041 um2
+top_signoff_2          b1fd627  whole sign-off  +31.6      0       +11.5     n/a         764    5,041 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -30,4 +32,5 @@ free. The top's WNS leaves out eight scan_en endpoints that the flow's constrain
 
 Runs top_route_2 and top_route_3 were made on the working tree over the commit named, with the
 changes that commit c0e71fd then took in; the lettered trials of that series are in
-``runs/top_route_2.rst``. The router markers of top_signoff_1 are sign-off's count.
+``runs/top_route_2.rst``. The router markers of top_signoff_1 and top_signoff_2 are sign-off's count; the other rows give the
+router's own.

@@ -68,26 +68,30 @@ trial g1      f1 with SRAM grid halo 0 north and south,         n/a          646
               clock slew aim 50 ps at SS
 trial h1      run 5 with the scan ports' nets held to M6-M7     -275 / -8    n/a      not run
 top_route_5   run 4, code port rows, macro clock leaves         -212 / -5    721      see below
+top_route_6   run 5 with a second round of hold repair          -119 / +1    714      see below
 ============  ================================================  ===========  =======  ===========
 
 Partial sign-off (slack, electrical, clocks, routing, LVS, IR):
 
-=================  ==========  ==========  ==========  ==========  ==========
-figure             run 4       e4          f2          g1          run 5
-=================  ==========  ==========  ==========  ==========  ==========
-setup, SS          +10.4 ps    +69.9 ps    +26.8 ps    +36.0 ps    -16.2 ps
-hold, FF           +9.1 ps     +10.8 ps    +12.1 ps    -2.8 ps     -2.2 ps
-clock slew, TT     75.8 ps     n/a         72.4 ps     74.3 ps     26.7 ps
-router markers     607         379         680         646         about 720
-LVS shorts         57          10          70          64          86
-feed slew pins     754         785         775         n/a         754
-code ports bare    3,840       3,840       0           0           0
-IR drop            2.16%       2.41%       not run     not run     2.78%
-=================  ==========  ==========  ==========  ==========  ==========
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+figure             run 4       e4          f2          g1          run 5       run 6
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+setup, SS          +10.4 ps    +69.9 ps    +26.8 ps    +36.0 ps    -16.2 ps    +31.6 ps
+hold, FF           +9.1 ps     +10.8 ps    +12.1 ps    -2.8 ps     -2.2 ps     +11.5 ps
+clock slew, TT     75.8 ps     n/a         72.4 ps     74.3 ps     26.7 ps     see below
+router markers     607         379         680         646         786         764
+LVS shorts         57          10          70          64          86          103
+feed slew pins     754         785         775         n/a         754         772
+code ports bare    3,840       3,840       0           0           0           0
+IR drop            2.16%       2.41%       not run     not run     2.78%       see below
+=================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The global-route estimate of run 5 (-212 ps on tile 7's scan outputs) was far from the extracted
-figure (-16.2 ps). Setup at sign-off misses on two scan outputs of tile 7 and hold on three F3 to
-tile 6 paths, which the route stage's hold repair left at -4.6 ps.
+figure (-16.2 ps). Setup at sign-off missed on two scan outputs of tile 7 and hold on three F3 to
+tile 6 paths. The route stage's hold repair had met every end on the first global route
+(``final | ... | 11.227``), but the second global route, after legalizing, moved those paths to
+-4.6 ps. Run 6 repairs hold once more on the new routes (``HOLD_ROUNDS = 2`` at the top), and
+both setup and hold then pass at sign-off. Its remaining figures are in ``runs/top_signoff_2.rst``.
 
 What stays open
 ---------------
