@@ -813,8 +813,20 @@ Static IR drop
 --------------
 
 The limit is 3% of the supply per rail. A tile's drop and the top's drop add,
-because the tile's current enters through the top's mesh, so each level gets
-half, 1.5% (10.5 mV of the 0.70 V typical supply). The top's analysis loads
+because the tile's current enters through the top's mesh, so the limit is split
+between the levels:
+
+=============================================  ==========  ===============
+Share                                          Limit       At 0.70 V
+=============================================  ==========  ===============
+Top, from its supply to the tiles' straps      2.25%       15.75 mV
+Tile, from its M5 straps to its cells          0.75%       5.25 mV
+Sum, the requirement                           3%          21 mV
+=============================================  ==========  ===============
+
+The top's share is the larger because its current runs the length of the M7
+and M6 mesh from the chip's straps, while a tile's cells sit at most 2.7 um
+from a tile strap. The top's analysis loads
 the SRAMs at an estimated 3 mW for each 256x128 and 1.5 mW for the 128x64,
 13.5 mW in all. It loads each tile instance with that tile's own sign-off
 power, because the tiles' current flows through the top's M6 and M7 mesh
