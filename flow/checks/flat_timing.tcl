@@ -29,7 +29,15 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
+
+# Port budgets
+# Sign-off takes the mean arrival from the top's own registers, the tiles being macros there. The
+# tiles' registers would move it later (about 50 ps at FF), so the clock is stopped at each tile's
+# clock input while the constraints are read, and let through again once they are in.
+set tile_clock_inputs [get_pins -of_objects [get_nets u_tile_*/clk] -filter "direction == input && is_hierarchical == 0"]
+set_disable_timing $tile_clock_inputs
 read_sdc constraints/$::env(DESIGN_TOP).$mode.sdc
+unset_disable_timing $tile_clock_inputs
 set_propagated_clock [all_clocks]
 read_parasitics
 
