@@ -173,6 +173,7 @@ early: $(BUILD)/place.def
 
 check: $(BUILD)/place.odb
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/floorplan.odb)
+	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/global_place.odb)
 	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/place.odb)
 
 # Own checks on planted faults: each must fail. A register moved off its place (four columns off in

@@ -119,6 +119,7 @@ close $clocks
 set summary [open $report.summary.txt w]
 puts $summary [format "%s %s setup %.1f hold %.1f f3_t1_hold %s neighbour_setup %s neighbour_hold %s" \
   $corner $mode [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $f3_t1_hold $neighbour_setup $neighbour_hold]
+puts $summary "parasitics $top_spef, tiles $::env(FLAT_TILE_BUILD)/final.spef"
 close $summary
 puts [exec cat $report.summary.txt]
 

@@ -69,14 +69,16 @@ if {$stage eq "floorplan"} {
 } else {
   # Port buffers, the clock tree and about 3,300 hold cells on the inputs added 8.5 points in the
   # first routed run. The ceiling leaves about as much again.
-  result utilization [expr {$utilization <= 66.0}] [format "%.2f%% (66%% at most), %s" $utilization $figures]
+  set when [expr {$stage eq "global_place" ? "after global placement, before repair" : "at $stage"}]
+  result utilization [expr {$utilization <= 66.0}] [format "%.2f%% %s (66%% at most), %s" $utilization $when $figures]
 }
 result slvt_share [expr {$slvt <= 0.25 * $cells}] [format "%d of %d cells, %.1f%% (25%% at most)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # Notch
+# Global placement leaves cells where legalization has yet to move them, so its cells are not judged.
 set intruders {}
 foreach inst [$block getInsts] {
-  if {[overlaps [$inst getBBox] [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]} {
+  if {$stage ne "global_place" && [overlaps [$inst getBBox] [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]} {
     lappend intruders [plain_name $inst]
   }
 }
@@ -203,8 +205,8 @@ foreach bterm [$block getBTerms] {
 result layers [expr {$highest <= 7 && $::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "wires and pins up to M$highest, signal routing up to $::env(MAX_ROUTING_LAYER) (M7 at most)"
 
-# Chains exist from the placement on.
-if {$stage eq "floorplan"} {
+# Chains exist from the placement on, after the scan stitch.
+if {$stage in {floorplan global_place}} {
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0}]
 }

@@ -28,6 +28,8 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$stage eq "floorplan"} {
   result utilization [expr {abs($utilization - 58.0) <= 0.5}] [format "%.2f%% of the core at the start (58%% wanted)" $utilization]
+} elseif {$stage eq "global_place"} {
+  result utilization [expr {$utilization <= 70.0}] [format "%.2f%% of the core after global placement, before repair (70%% at most)" $utilization]
 } else {
   # Taps, port buffers and repair add 7 to 10 points to the starting 58%.
   result utilization [expr {$utilization <= 70.0}] [format "%.2f%% of the core after placement (70%% at most)" $utilization]
@@ -79,8 +81,8 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
-# Chains and columns exist from the placement on.
-if {$stage eq "floorplan"} {
+# Chains and columns exist from the placement on, after the scan stitch.
+if {$stage in {floorplan global_place}} {
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0}]
 }

@@ -6,11 +6,14 @@ load_stage floorplan
 set density $::env(PLACE_DENSITY)
 
 # Cells fixed before any other
-if {$::env(PRE_PLACE_TCL) ne ""} {
-  source $::env(PRE_PLACE_TCL)
+foreach script $::env(PRE_PLACE_TCL) {
+  source $script
 }
 
 global_placement -timing_driven -density $density
+
+# The starting utilization is measured here, after global placement and before any repair.
+write_db $::env(BUILD)/global_place.odb
 
 # Chains by the first placement, then the placement again with them
 source flow/common/scan_stitch.tcl

@@ -51,7 +51,7 @@ TAPS_TCL := flow/txeq/taps.tcl
 
 # Placement
 SCAN_CHAINS := 16
-PRE_PLACE_TCL := flow/txeq/feed.tcl
+PRE_PLACE_TCL := flow/txeq/feeder_columns.tcl flow/txeq/feed.tcl
 POST_PLACE_TCL := flow/txeq/port_buffers.tcl
 PLACE_DENSITY := 0.62
 PLANT_TCL := flow/txeq/plant_notch_cell.tcl

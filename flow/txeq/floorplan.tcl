@@ -95,11 +95,13 @@ set strip_bottom [expr {$tile_y + $tile_height}]
 set foot_top [expr {$margin_bottom + [snap_up [expr {$strip_bottom + $strip_height - $margin_bottom}] $row_height]}]
 
 # Upper band, from the north: F1 rows, the SRAMs standing upright, F2 rows
-# The F2 rows are 10.8 um, since each F2 register gets a strong driver beside it for the feed.
+# F1 holds the symbol inputs' port buffers and hold cells beside its registers, about 1.2 um of
+# row for each of the 1,280 bits, so it takes 34 rows. F2 takes 32, since each F2 register gets a
+# strong driver beside it for the feed.
 lassign [master_size fakeram_256x128] sram_width sram_height
 lassign [master_size fakeregfile_128x64] regfile_width regfile_height
-set f1_height 7.02
-set f2_height 10.8
+set f1_height 9.18
+set f2_height 8.64
 set sram_gap 1.08
 set band_height [snap_up [expr {$f2_height + $sram_gap + $sram_height + $sram_gap + $f1_height}] $row_height]
 set core_top [expr {$foot_top + $band_height}]
@@ -194,15 +196,23 @@ set pin_clearance 1.944
 odb::dbBlockage_create $block [dbu [expr {$regfile_x - $pin_clearance}]] [dbu $regfile_y] \
   [dbu $regfile_x] [dbu [expr {$regfile_y + $regfile_height}]]
 
+# M5 is blocked over the register file's pin column, so that the router enters every pin on M4
+# from the west. A V4 on a pin needs M4 beyond the pin's east end, where the abstract's supply
+# straps begin 24 nm away and its M4 obstruction 76 nm away. That gave about 350 markers and
+# shorts to both supplies.
+set pin_depth 0.024
+odb::dbObstruction_create $block [[$db getTech] findLayer M5] [dbu $regfile_x] [dbu $regfile_y] \
+  [dbu [expr {$regfile_x + $pin_depth}]] [dbu [expr {$regfile_y + $regfile_height}]]
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
 
-# F1 along the band's north edge, under the symbol pins
-fence f1 [list $margin_x [expr {$core_top - $f1_height}] $band_east $core_top] \
-  [instances_matching {u_feeder.f1_*}]
+# F1 along the band's north edge, under the symbol pins, takes the top f1_height of the band. Its
+# registers are fixed in columns before placement, and the rows around them stay open to the port
+# buffers and the hold cells on the symbol inputs, which a fence would push out below.
 
 # F2 and relay 1 of the coefficient bus along the band's south edge, where the feed to the tiles
 # starts

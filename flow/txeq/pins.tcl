@@ -30,18 +30,37 @@ place_pin -pin_name aclk_en -layer M4 -location [list [expr {$band_east - 0.1}] 
   -pin_size {0.2 0.024}
 
 # Symbols and AXI4-Lite on the band's north edge
-# Each tile's symbols take an eighth of the edge in bit order from the west, so that they enter
-# above the path to that tile's F3. The core reset goes with the AXI ports at the east end.
+# The symbols stand in bit order, evenly spread over the M5 tracks that the core grid's straps
+# leave free, so that each F1 register can stand in a column under its own pin. Tracks within
+# 0.06 um of a strap pair (offset 3.48, pitch 4.608, 0.312 wide, as in the grid) are skipped.
 set symbol_east [expr {$band_east - 14.0}]
-set span [expr {$symbol_east / 8}]
-for {set k 0} {$k < 8} {incr k} {
-  set ports [expr {$k == 0 ? "sym_valid" : ""}]
-  for {set bit [expr {$k * 160}]} {$bit < ($k + 1) * 160} {incr bit} {
-    lappend ports "sym_data\[$bit\]"
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set strap_offset 3.48
+set strap_pitch 4.608
+set strap_span 0.312
+set strap_clearance 0.06
+set tracks {}
+for {set x [expr {0.012 + 0.048 * ceil(($core_west + 0.1) / 0.048)}]} {$x < $symbol_east} {set x [expr {$x + 0.048}]} {
+  set phase [expr {fmod($x - $core_west - $strap_offset + $strap_clearance, $strap_pitch)}]
+  if {$phase > $strap_span + 2 * $strap_clearance} {
+    lappend tracks $x
   }
-  set_io_pin_constraint -pin_names $ports -group -order \
-    -region top:[format %.3f-%.3f [expr {$k * $span}] [expr {($k + 1) * $span}]]
 }
+set symbols [list sym_valid]
+for {set bit 0} {$bit < 1280} {incr bit} {
+  lappend symbols "sym_data\[$bit\]"
+}
+set step [expr {([llength $tracks] - 1.0) / ([llength $symbols] - 1)}]
+if {$step < 1.0} {
+  error "pins: [llength $symbols] symbols on [llength $tracks] free tracks"
+}
+set die_top [ord::dbu_to_microns [$die yMax]]
+for {set index 0} {$index < [llength $symbols]} {incr index} {
+  set x [lindex $tracks [expr {round($index * $step)}]]
+  place_pin -pin_name [lindex $symbols $index] -layer M5 -location [list $x $die_top] \
+    -pin_size {0.024 0.2} -force_to_die_boundary
+}
+puts [format "symbol pins: %d on %d free M5 tracks, every %.2f track" [llength $symbols] [llength $tracks] $step]
 
 set axi_ports [list rst_n]
 set west_ports {}
@@ -58,9 +77,10 @@ set_io_pin_constraint -pin_names $axi_ports -region top:[format %.3f-%.3f $symbo
 # Back-channel and scan on the west edge, above the tiles
 set_io_pin_constraint -pin_names $west_ports -region left:[format %.3f-%.3f $tile_top $band_top]
 
-# The symbols need 1,281 pins on about 123 um of edge, so pins may stand on neighbouring tracks.
-# No pin goes to the notch or the east edge, and the south edge holds only the codes.
+# No other pin goes among the symbols, to the notch or the east edge, and the south edge holds
+# only the codes.
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks \
+  -exclude top:[format %.3f-%.3f 0 $symbol_east] \
   -exclude top:[format %.3f-%.3f $band_east [ord::dbu_to_microns [$die xMax]]] \
   -exclude right:* \
   -exclude bottom:*

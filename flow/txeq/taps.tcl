@@ -30,3 +30,27 @@ for {set y [$core yMin]; set index 0} {$y + $row_height < $tile_bottom} {incr y 
     $inst setPlacementStatus FIRM
   }
 }
+
+# Rows in the channels between the tiles for the feed's repeaters
+# tapcell cuts these too, since a channel is narrower than its margin. Each row stops two sites
+# short of either tile, where its rails would otherwise touch the tile's obstructions, and gets a
+# tap at both ends.
+set tile_top [[[$block findInst u_tile_0] getBBox] yMax]
+for {set k 0} {$k < 7} {incr k} {
+  set left [expr {[[[$block findInst u_tile_$k] getBBox] xMax] + 2 * $site_width}]
+  set right [expr {[[[$block findInst u_tile_[expr {$k + 1}]] getBBox] xMin] - 2 * $site_width}]
+  set sites [expr {($right - $left) / $site_width}]
+  for {set y $tile_bottom} {$y + $row_height <= $tile_top} {incr y $row_height} {
+    set index [expr {($y - [$core yMin]) / $row_height}]
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    set name CHANNEL_ROW_${k}_$index
+    odb::dbRow_create $block $name $site $left $y $orient HORIZONTAL $sites $site_width
+    foreach cell [list [list ${name}_WEST $left] [list ${name}_EAST [expr {$right - [$tap getWidth]}]]] {
+      lassign $cell name x
+      set inst [odb::dbInst_create $block $tap $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
