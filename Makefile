@@ -39,13 +39,14 @@ CLOCK_TRUNK_TCL :=
 CLOCK_LAYERS :=
 HOLD_CELLS :=
 HOLD_ROUNDS := 1
+ECO_REPAIRS := design setup hold
 PLANT_TCL := flow/checks/plant_moved_register.tcl
 include flow/$(LEVEL)/config.mk
 include tools/flow.mk
 .DEFAULT_GOAL := finish
 
 export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
-export DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS ECO_REPAIRS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
 export FLOW_SDC := $(BUILD)/flow.sdc
 
@@ -65,13 +66,14 @@ timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); $(2) || exit 1; \
 MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
 COMMON := flow/common/setup.tcl $(MAKE_FILES)
 
-.PHONY: all synth floorplan place cts route finish ci signoff early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad clean-level FORCE
+.PHONY: all synth floorplan place cts route eco finish ci signoff early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad clean-level FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 
 # Constraints for the layout steps
@@ -127,12 +129,24 @@ $(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call timed,route,$(call run_layout,route,flow/common/route.tcl))
 
+# ECO on the routed database: repair on extracted wires where the extraction allows, then an
+# incremental route of what changed. The database is removed first, so that a run which ends
+# without saving one cannot pass on an old one.
+ECO_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_INPUTS)
+$(STAMPS)/eco.sha: $(BUILD)/route.odb FORCE
+	$(call stamp,$(ECO_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(HOLD_CELLS) $(ECO_REPAIRS) $(THREADS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	rm -f $@
+	$(call timed,eco,$(call run_layout,eco,flow/common/eco.tcl))
+	@test -s $@ || { echo "eco: no $@ written"; exit 1; }
+
 # Final database, extracted timing and GDS
 # The GDS merges the routed DEF with the cells' own layouts, and the macros' where a level has them.
 PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(MACRO_GDS)
-FINISH_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/gds.py $(CORNER_INPUTS)
-$(STAMPS)/finish.sha: $(BUILD)/route.odb FORCE
+FINISH_INPUTS := $(BUILD)/eco.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/gds.py $(CORNER_INPUTS)
+$(STAMPS)/finish.sha: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(CELL_GDS))
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha

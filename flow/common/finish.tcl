@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
-load_stage route
+load_stage eco
 source flow/common/corners.tcl
 read_built_constraints
 

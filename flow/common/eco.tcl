@@ -1,0 +1,246 @@
+# ECO stage: timing repair on the routed database
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+load_stage route
+source flow/common/corners.tcl
+read_built_constraints
+
+set block [ord::get_db_block]
+set summary [dict create]
+
+# Parasitics
+# The flow's own extraction refuses a layout with shorts. The repair then works on the global
+# routes' estimates, which on the top's long port paths read up to 70 ps worse than extracted wires.
+proc read_parasitics {name} {
+  set spef $::env(BUILD)/$name.spef
+  file delete -force $spef
+  if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    puts "no extraction: $message"
+    estimate_parasitics -global_routing
+    return [list estimates $message]
+  }
+  write_spef $spef
+  foreach corner {SS FF SS_shift FF_shift} {
+    read_spef -corner $corner $spef
+  }
+  return [list extracted ""]
+}
+
+proc count_markers {file} {
+  if {![file exists $file]} {
+    error "no router report $file"
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+set markers [count_markers $::env(REPORTS)/route_drc.rpt]
+
+lassign [read_parasitics eco_start] source reason
+dict set summary parasitics [expr {$source eq "extracted" ? "extracted (rcx_patterns.rules)" : "global-route estimates, since extraction failed: $reason"}]
+report_stage eco_start
+report_corners eco_start
+
+# Layers and adjustments as in the routing stage
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.1
+set_thread_count $::env(THREADS)
+
+# Cells and nets before the repair
+remove_fillers
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc members {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set connections [dict create]
+foreach net [signal_nets $block] {
+  dict set connections [$net getName] [members $net]
+}
+
+# Repair, of the kinds that the level asks for, where there is something to mend
+# Each repair runs only on a miss, so that a layout that meets its limits comes through unchanged.
+# Hold repair in particular pads endpoints that already meet its margin.
+global_route -start_incremental
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+dict set summary misses "electrical $electrical_misses, setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
+if {"design" in $::env(ECO_REPAIRS) && $electrical_misses > 0} {
+  repair_design
+}
+if {"setup" in $::env(ECO_REPAIRS) && [sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 5
+}
+if {"hold" in $::env(ECO_REPAIRS) && [sta::worst_slack -min] < 0} {
+  if {$::env(HOLD_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
+  # Hold repair can leave a few endpoints (RSZ-0064), which the reports below show.
+  repair_timing -hold -hold_margin 10
+}
+
+# Legalise the new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
+    continue
+  }
+  if {[dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# What changed
+set changed [dict create]
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    dict set changed $name 1
+    continue
+  }
+  lassign [dict get $cells $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+    dict set changed $name 1
+  } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+    dict set changed $name 1
+  }
+}
+set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $added)}]
+
+# Nets whose pins changed or moved
+# The repair drops the wires of the nets that it connects anew. Nets on resized or moved cells
+# keep theirs, which no longer meet the pins, so they go here.
+set touched 0
+set cleared 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  set rewired [expr {![dict exists $connections $name] || [dict get $connections $name] ne [members $net]}]
+  foreach iterm [$net getITerms] {
+    if {$rewired} {
+      break
+    }
+    set rewired [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {!$rewired} {
+    continue
+  }
+  incr touched
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+dict set summary cells "added $added, resized $resized, removed $removed, moved $moved"
+dict set summary nets "$touched to route, $cleared of them still wired after the repair"
+puts "eco: [dict get $summary cells]; [dict get $summary nets]"
+
+global_route -end_incremental
+
+# Detailed route
+# On a routed block the router can stop on a pin without access point (DRT-1231) on a net that
+# the repair never touched. That net's wire goes too, and the router runs again.
+set drc $::env(REPORTS)/eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error "detailed route: $message"
+  }
+  set cleared 0
+  foreach word [regexp -all -inline {[^\s,;:]+} $message] {
+    set word [string trim $word "'\"()."]
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    error "detailed route: no net named in $message"
+  }
+  puts "detailed route: $cleared more nets rerouted after DRT-1231"
+}
+dict set summary markers "$markers after routing, [count_markers $drc] after the ECO"
+
+# Fill and supplies as in the routing stage
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt
+save_stage eco
+
+# Timing of the repaired layout, on the same kind of parasitics as before where extraction allows
+lassign [read_parasitics eco] source reason
+dict set summary end_parasitics [expr {$source eq "extracted" ? "extracted" : "global-route estimates"}]
+report_stage eco
+report_corners eco
+
+set report [open $::env(REPORTS)/eco.txt w]
+puts $report "repairs: $::env(ECO_REPAIRS)"
+puts $report "misses before: [dict get $summary misses]"
+puts $report "parasitics for the repair: [dict get $summary parasitics]"
+puts $report "parasitics after: [dict get $summary end_parasitics]"
+puts $report "cells: [dict get $summary cells]"
+puts $report "nets: [dict get $summary nets]"
+puts $report "router markers: [dict get $summary markers]"
+foreach stage {eco_start eco} label {before after} {
+  puts $report "$label: [join [split [string trim [exec cat $::env(REPORTS)/$stage.summary.txt]] \n] {, }]"
+}
+close $report
+puts [exec cat $::env(REPORTS)/eco.txt]
