@@ -181,6 +181,18 @@ picture: $(BUILD)/$(VIEW_STAGE).def
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(LOGS)/picture.log 2>&1 || \
 	  { tail -20 $(LOGS)/picture.log; exit 1; }
 
+# Review pictures: placement with fences, congestion, drop of each rail, DRC markers and clock nets
+.PHONY: pictures
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+pictures: $(BUILD)/place.def $(BUILD)/$(VIEW_STAGE).def
+	@mkdir -p $(LOGS) $(REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(VIEW_STAGE).def CONGESTION_CSV=$(REPORTS)/congestion_map.csv \
+	  openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/common/congestion.tcl \
+	  > $(LOGS)/congestion_map.log 2>&1 || { tail -20 $(LOGS)/congestion_map.log; exit 1; }
+	$(PYTHON_EXE) flow/common/pictures.py --level $(LEVEL) --build $(BUILD) --signoff $(SIGNOFF_DIR) \
+	  --stage $(VIEW_STAGE) --congestion-map $(REPORTS)/congestion_map.csv --out $(BUILD)/pictures \
+	  > $(LOGS)/pictures.log 2>&1 || { tail -20 $(LOGS)/pictures.log; exit 1; }
+
 # Checks
 early: $(BUILD)/place.def
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def
