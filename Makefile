@@ -246,19 +246,21 @@ check-constrained-bad: $(BUILD)/place.odb $(FLOW_SDC)
 ci:
 	bash scripts/ci_checks.sh
 
-# Every result from the committed files: both levels to GDS with views and pictures, the whole
-# sign-off run of each, flat timing and the own simulations. Every step runs, and any failure
-# fails the target. Flat timing reads sign-off's parasitics of the top, since the flow's own
-# extraction refuses a layout with shorts.
+# Every result from the committed files: both levels to GDS with their views, the whole sign-off
+# run of each, flat timing on the flow's own parasitics, the requirement 8 check, the own
+# simulations, the hand-off package and its checks, and the review pictures. Every step runs, and
+# any failure fails the target.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq finish handoff-views picture || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim scan-description || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim scan-description || status=1; \
+	$(MAKE) --no-print-directory handoff-check handoff || status=1; \
 	signoff run signoff/txeq_tile.toml || status=1; \
-	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim || status=1; \
-	$(MAKE) --no-print-directory LEVEL=txeq finish picture || status=1; \
 	signoff run signoff/txeq.toml || status=1; \
-	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim \
-	  FLAT_PARASITICS=build/signoff/txeq/parasitics || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile pictures || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq pictures || status=1; \
 	exit $$status
 
 clean-level:
@@ -266,3 +268,4 @@ clean-level:
 
 # Own simulations: scan shift through every chain, four-state reset
 include tests/tests.mk
+include flow/handoff.mk

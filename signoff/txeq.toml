@@ -261,3 +261,12 @@ sources.VSS = [
   ["M7", 424.280, 97.2], ["M7", 435.080, 10.8], ["M7", 435.080, 32.4], ["M7", 435.080, 54.0],
   ["M7", 435.080, 75.6], ["M7", 435.080, 97.2],
 ]
+
+# Views for the level above and for test, as make handoff packages them
+[[rebuilt]]
+committed = "views/txeq.lef"
+built = "build/handoff/txeq/txeq.lef"
+
+[[rebuilt]]
+committed = "views/txeq.scan.txt"
+built = "build/handoff/txeq/txeq.scan.txt"

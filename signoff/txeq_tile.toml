@@ -122,3 +122,16 @@ sources.VSS = [
   ["M5", 48.156, 3.084], ["M5", 48.156, 8.484], ["M5", 48.156, 13.884], ["M5", 48.156, 19.284], ["M5", 48.156, 24.684], ["M5", 48.156, 30.084], ["M5", 48.156, 35.484], ["M5", 48.156, 40.884], ["M5", 48.156, 46.284], ["M5", 48.156, 51.684], ["M5", 48.156, 57.084], ["M5", 48.156, 62.484], ["M5", 48.156, 67.884], ["M5", 48.156, 73.284], ["M5", 48.156, 78.684], ["M5", 48.156, 84.084], ["M5", 48.156, 89.484], ["M5", 48.156, 94.884], ["M5", 48.156, 100.284], ["M5", 48.156, 105.684],
   ["M5", 52.044, 3.084], ["M5", 52.044, 8.484], ["M5", 52.044, 13.884], ["M5", 52.044, 19.284], ["M5", 52.044, 24.684], ["M5", 52.044, 30.084], ["M5", 52.044, 35.484], ["M5", 52.044, 40.884], ["M5", 52.044, 46.284], ["M5", 52.044, 51.684], ["M5", 52.044, 57.084], ["M5", 52.044, 62.484], ["M5", 52.044, 67.884], ["M5", 52.044, 73.284], ["M5", 52.044, 78.684], ["M5", 52.044, 84.084], ["M5", 52.044, 89.484], ["M5", 52.044, 94.884], ["M5", 52.044, 100.284], ["M5", 52.044, 105.684],
 ]
+
+# Views for the level above and for test, as make handoff packages them
+[[rebuilt]]
+committed = "views/txeq_tile.lef"
+built = "build/handoff/txeq_tile/txeq_tile.lef"
+
+[[rebuilt]]
+committed = "views/txeq_tile.scan.txt"
+built = "build/handoff/txeq_tile/txeq_tile.scan.txt"
+
+[[rebuilt]]
+committed = "views/txeq_tile_*.lib"
+built = "build/handoff/txeq_tile/txeq_tile_*.lib"

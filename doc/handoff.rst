@@ -1,0 +1,157 @@
+=============================
+BUCKIE-TXEQ hand-off package
+=============================
+
+The chip team and the test engineers get both levels of BUCKIE-TXEQ as one package, made by
+``make handoff`` in ``build/handoff/``. Each level has a folder of its own, ``txeq_tile/`` and
+``txeq/``, and the manifest ``doc/handoff_manifest.txt`` lists every file with its SHA-256 sum and
+the commit that it was built from.
+
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the routed layout. The top's holds the eight tiles, merged from the tile's own GDS.
+   * - ``LEVEL.v``
+     - the routed netlist
+   * - ``LEVEL.lef``
+     - the abstract: pins on their edges and layers, obstructions on every layer the level
+       routes on, and the supply pins
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model at each corner
+   * - ``LEVEL.scan.txt``
+     - the scan description
+
+The abstracts and models are copied without the tools' comment lines, so that a copy can be
+committed and compared with a rebuilt one. The scan descriptions are copied as they are.
+
+
+Abstracts
+=========
+
+The tile's abstract obstructs M1 to M5 over its whole outline. Its supply pins are the M5 straps,
+with the ends of the M1 and M2 rails at its side edges.
+
+The top is an L, and the notch at its north-east corner must stay free for the PHY's clock
+generation block. Its abstract therefore obstructs M1 to M7 over the L only. The top's own routing
+blockage starts 0.144 um east of the notch's west edge, and the top's wires may run up to it, so
+the obstruction ends at the blockage and not at the edge. ``clk`` and ``aclk_en`` end at the
+notch's west edge, and a lane on M4, one track wider than the pin on either side, is left open
+from each of them to the blockage.
+The supply pins are the M7 straps, the top supply layer, and M8 and above are free over the whole
+bounding box.
+
+
+Timing models
+=============
+
+Each model is written at one corner in a session of its own, from the functional constraints
+without their ``set_driving_cell`` lines. A driving cell on ``clk`` would otherwise be counted into
+every arc (about 25 ps). The models carry the clock tree's insertion delay.
+
+The tile's models come from the flow (``make LEVEL=txeq_tile views``), with the tile's own
+extracted parasitics. The top's come from ``make LEVEL=txeq handoff-views``, which reads the tiles
+as netlists with their parasitics, not as their models. The top has no SPEF of its own, since the
+flow's extraction refuses a layout with shorts, so it reads sign-off's extraction
+(``build/signoff/txeq/parasitics/CORNER.spef``). Without that, it estimates the wires from the
+placement and takes the tiles by their models. The second line of each top model says which.
+
+Delay arcs hold the delays without the on-chip derates, and the level above applies its own 5%.
+The setup and hold constraints already include them. Each clock to output has two timing groups,
+and the one with an ``sdf_cond`` holds the early delays.
+
+
+Scan description
+================
+
+The description is traced from the routed netlist. It gives the way into shift mode first,
+then each chain with its ports, length, clock and inversion, and its flops in shift order. An
+example from the tile:
+
+.. code-block:: text
+
+   shift_enable scan_en 1
+   clock clk rise
+
+   chain 7
+   scan_in scan_in[7]
+   scan_out scan_out[7]
+   length 345
+   inverted 1
+   clock clk rise
+   flop 1 \u_input.t1_q[71][0]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R 0
+   flop 2 \u_input.t1_q[74][0]$_SDFF_PP0_ SDFHx1_ASAP7_75t_R 1
+
+Instance names are as in the routed netlist, escaped names with their backslash. Position 1 is
+the flop next to ``scan_in``. The scan flops have only a ``QN`` output, so each flop
+inverts. The last column is the parity of the inversions from ``scan_in`` to the flop's ``SI`` pin,
+and a flop of parity 1 holds the complement of the bit that was applied. A chain marked inverted
+gives the complement of what was shifted in at ``scan_out``.
+
+In the top's description, ``clock_gate`` names the AXI clock gate, whose ``SE`` pin ``scan_en``
+drives, and ``block_scan_enable`` shows that every tile's ``scan_en`` comes from the top's. The
+top's chains 16 to 79 each run through one tile chain, named by a ``through`` line, and list the
+tile's flops under their hierarchical names (``u_tile_0/...``).
+
+
+Checks
+======
+
+``make handoff-check`` runs every check on both levels. Each has a target that must fail on a
+planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Passes when
+     - Planted fault (``...-bad``)
+   * - ``abstract-check``
+     - the abstract has the die's size, every pin of the DEF on its layer and edge, no pin shut
+       in by obstructions, obstructions over the outline on every routing layer and none in the
+       free area, and supply pins only on the supply layers
+     - ``clk`` moved 1 um into the obstructions
+   * - ``model-check``
+     - every port's setup, hold and clock to output in the model lies within the tolerance below
+       of flat timing, at every corner
+     - the first setup arc of the SS model 50 ps short
+   * - ``scan-description``
+     - every chain's ports, length and inversion, and the number of flops, agree with the trace
+       that the scan shift simulation judged (``scan_sim/chains.txt``, which must be newer than
+       the netlist)
+     - the last flop of chain 2 left out
+   * - ``gds-check``
+     - the top's GDS places the tile eight times, with the same outline and the same number of
+       shapes on every layer as the tile's own GDS
+     - a tile GDS without the shapes of one layer
+
+The model check times every port in OpenSTA twice, once from the netlists with their parasitics
+and once from the model alone, under the view's constraints with every port against the ideal
+clock edge and no uncertainty. A model may be optimistic by at most 5 ps or 3% of the figure,
+whichever is larger, since that error would reach silicon. It may be pessimistic by 10 ps or 5%,
+because that error only costs margin at the level above. The comparison of every port is written
+to ``model_check/compare_CORNER.txt``.
+
+
+Making the package
+==================
+
+The views and descriptions are made per level, after the level's final stage and, for the top,
+after a sign-off run that has extracted its parasitics.
+
+.. code-block:: text
+
+   make LEVEL=txeq_tile views scan-sim scan-description
+   make LEVEL=txeq handoff-views scan-sim scan-description
+   make handoff-check
+   make handoff
+
+``make handoff`` stops if a file is missing or older than its level's routed netlist.

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Hand-off package of every level: layouts, abstracts, timing models, netlists and scan descriptions."""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+# Comment lines of the tools go, so that a copy can be committed and compared with a rebuilt one.
+# The note on the parasitics of a model is ours and stays.
+TOOL_COMMENT = {".lib": re.compile(r"^\s*/\*.*\*/\s*$"), ".lef": re.compile(r"^\s*#")}
+KEPT = re.compile(r"/\* parasitics: ")
+
+
+def files_of(build, level, corners):
+    """(source, name in the package, text view) of one level."""
+    views = os.path.join(build, level, "views")
+    files = [(os.path.join(build, level, "final.gds"), f"{level}.gds", False),
+             (os.path.join(build, level, "final.v"), f"{level}.v", False),
+             (os.path.join(views, f"{level}.lef"), f"{level}.lef", True),
+             (os.path.join(views, f"{level}.scan.txt"), f"{level}.scan.txt", True)]
+    files += [(os.path.join(views, f"{level}_{corner}.lib"), f"{level}_{corner}.lib", True) for corner in corners]
+    return files
+
+
+def copy_text(source, target):
+    dropped = TOOL_COMMENT.get(os.path.splitext(target)[1])
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            if dropped and dropped.search(line) and not KEPT.search(line):
+                continue
+            out.write(line)
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--manifest", required=True)
+    parser.add_argument("--target", required=True, help="the make target named in the manifest")
+    arguments = parser.parse_args()
+
+    # Every file must be there and no older than the level's routed netlist
+    problems = []
+    for level in arguments.levels:
+        netlist = os.path.join(arguments.build, level, "final.v")
+        for source, _, _ in files_of(arguments.build, level, arguments.corners):
+            if not os.path.exists(source):
+                problems.append(f"{source} is missing")
+            elif os.path.exists(netlist) and os.path.getmtime(source) < os.path.getmtime(netlist):
+                problems.append(f"{source} is older than {netlist}")
+    if problems:
+        for problem in problems:
+            print(f"handoff: {problem}")
+        print("handoff: run the views (make LEVEL=txeq_tile views, make LEVEL=txeq handoff-views) "
+              "and make LEVEL=... scan-description for each level first")
+        return 1
+
+    if os.path.isdir(arguments.output):
+        shutil.rmtree(arguments.output)
+    listed = []
+    for level in arguments.levels:
+        folder = os.path.join(arguments.output, level)
+        os.makedirs(folder)
+        for source, name, text in files_of(arguments.build, level, arguments.corners):
+            target = os.path.join(folder, name)
+            if text:
+                copy_text(source, target)
+            else:
+                shutil.copyfile(source, target)
+            listed.append((os.path.join(level, name), digest(target), os.path.getsize(target)))
+
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                             text=True, check=True).stdout.strip()
+    with open(arguments.manifest, "w") as handle:
+        handle.write(f"# Hand-off manifest, written by 'make {arguments.target}' (flow/handoff.mk); do not edit\n")
+        handle.write(f"commit {commit}{' with uncommitted changes' if changed else ''}\n")
+        handle.write(f"package {arguments.output}\n\n")
+        handle.write("# SHA-256, bytes, file\n")
+        for name, sha, size in listed:
+            handle.write(f"{sha}  {size:>10}  {name}\n")
+    print(f"handoff: {len(listed)} files in {arguments.output}, manifest {arguments.manifest}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
