@@ -93,12 +93,59 @@ foreach net [signal_nets $block] {
 # Each repair runs only on a miss, so that a layout that meets its limits comes through unchanged.
 # Hold repair in particular pads endpoints that already meet its margin.
 global_route -start_incremental
-set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-dict set summary misses "electrical $electrical_misses, setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
-if {"design" in $::env(ECO_REPAIRS) && $electrical_misses > 0} {
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}
+}
+set misses [electrical_misses]
+if {"design" in $::env(ECO_REPAIRS) && $misses > 0} {
   repair_design
 }
+
+# Sign-off judges slew on the scan enable's tree in both modes, while the case analysis on scan_en
+# holds it constant here and hides it. The tree is repaired a second time with the port free and
+# every other net held, since with scan_en free the repair would also buffer paths that scan_en
+# reaches only through gates.
+proc buffer_tree {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[buffer_tree [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set scan_enable_nets [buffer_tree [[$block findBTerm scan_en] getNet]]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+set held_nets {}
+foreach net [signal_nets $block] {
+  if {$net ni $scan_enable_nets && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set scan_enable_misses [electrical_misses]
+if {"design" in $::env(ECO_REPAIRS) && $scan_enable_misses > 0} {
+  repair_design
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach mode {func shift} value {0 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode func
+dict set summary misses "electrical $misses, with scan_en free $scan_enable_misses, setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
+
 if {"setup" in $::env(ECO_REPAIRS) && [sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 5
 }
