@@ -8,8 +8,9 @@ case and was accepted, and the design carries every fix. Rows DR-1 to DR-12
 come from the first review and R2-1 to R2-4 from the second. Rows R3-1 to
 R3-4 were found later, in the RTL and in layout, and each of them changed the
 design as well. Rows R4-1 to R4-9 come from the whole sign-off runs and the
-second series of top layouts. R4-6 to R4-8 are still open, and
-``signoff/pending`` carries them with their figures.
+second series of top layouts, and rows L2-1 to L2-10 from a review of what
+those runs left, worked in the third series of top layouts
+(``runs/top_route_7.rst``). R4-6 to R4-8 were closed by L2-2 to L2-5.
 
 The last column names what covers the row. A testbench run is named by its
 ``+test`` argument (for example ``test=reload``). A flow step is named by
@@ -283,23 +284,23 @@ level and stage, with its result where it has run.
      - The platform's abstract of ``fakeregfile_128x64`` ends its M4 supply
        straps 24 nm from the ends of every third signal pin, and no M4 wire
        into those pins meets the end-of-line rule.
-     - serious, open
-     - None yet. It needs a memory view with pin access, or a register file
-       of another shape.
+     - serious, closed by L2-3
+     - An M5 obstruction over the pin column (L2-3).
      - Run top_route_5: about 200 router markers and the VDD to VSS short.
    * - R4-7
      - At the south edge of the F1 rows, above the SRAMs, some 1,300 F1
        outputs climb to cross the SRAMs. The router leaves shorts there, and
        the rows carry the worst static drop.
-     - serious, open
-     - None yet. A larger gap above the SRAMs did not help.
+     - serious, closed by L2-2 and L2-5
+     - F1 and F2 in columns under their pins, and the grid through the rows
+       above and below the SRAMs (L2-2, L2-5).
      - Run top_route_5: about 500 router markers, IR drop 2.78%.
    * - R4-8
      - The global route spreads the feed over every M6 track above the
        tiles, so a feed net to a far tile runs up to 330 um east and two
        drops of up to 110 um, with no repeater, and reaches 1.1 ns of slew.
-     - serious, open
-     - None yet. Repeaters in the strip, or tracks planned by length.
+     - serious, closed by L2-4
+     - Repeaters in rows of the channels between the tiles (L2-4).
      - Run top_route_5: 754 pins over the slew limit at TT.
    * - R4-9
      - The route stage's hold repair met every end on the first global
@@ -308,3 +309,85 @@ level and stage, with its result where it has run.
      - serious
      - A second round of hold repair on the new routes at the top.
      - Run top_signoff_2: hold +11.5 ps at FF, setup +31.6 ps at SS.
+   * - L2-1
+     - The locked goal reads ``bench_max_latency_cycles``, but the top's
+       bench printed ``FIGURE latency_cycles``, so the goal had no figure to
+       read.
+     - moderate
+     - The bench prints ``FIGURE max_latency_cycles``, the largest latency
+       over the 32 pins, and still fails when any pin differs.
+     - Sign-off bench and goals, ``-v``: ``bench_max_latency_cycles: 7 (at
+       most 8)``.
+   * - L2-2
+     - About 1,300 F1 outputs climbed at the F1 rows' south edge to cross
+       the SRAMs, under the symbol nets coming down, and an exclusive F1
+       fence pushed the port buffers and hold cells out below F1, so that
+       every symbol net ran down past F1 and back.
+     - serious
+     - Symbol pins spread in bit order over the north edge; every F1
+       register fixed in a column under its pin, its F2 register in the same
+       column; no F1 fence; F1 34 rows and F2 32.
+     - Runs top_route_7 to 9: router markers 714 to 0.
+   * - L2-3
+     - The register file's abstract starts its M4 supply straps 24 nm from
+       a third of its pins, and the router entered each pin by a V4 whose
+       M4 enclosure runs into them.
+     - serious
+     - An M5 obstruction, one track wide, over the pin column, so that
+       every pin is entered on M4 from the west. The kit's views are
+       unchanged.
+     - Test case of the register file (350 markers to 0); run top_route_9
+       and sign-off runs: routing and LVS pass.
+   * - L2-4
+     - Feed nets of up to 330 um had no repeater, and reached 1.19 ns of
+       slew against 0.32 ns.
+     - serious
+     - Rows in the seven channels between the tiles, a strap pair down each,
+       and repeaters placed by script at every second channel on the net's
+       own row, three to a row at most.
+     - Run top_route_12: no pin over the slew limit in the flow's
+       extracted report.
+   * - L2-5
+     - The rows between the SRAMs and F1 lay inside the SRAM grid's halo,
+       with no M5 straps or vias to their rails, and carried the worst drop.
+     - serious
+     - The SRAM grid's halo is kept on the pin edges only; the core grid's
+       straps and vias reach every row.
+     - Sign-off try1 and try2: IR 1.87% against the top's 2.25%.
+   * - L2-6
+     - Flat timing counted the port budgets from a mean arrival that took in
+       the tiles' registers, and missed hold in shift by 6.7 ps where
+       sign-off passed.
+     - moderate
+     - The tiles' clock inputs are disabled while the flat run reads the
+       constraints, so the mean is the top's own, as in sign-off.
+     - Flat timing on run top_route_12: all runs pass; the planted late tile
+       fails.
+   * - L2-7
+     - The flow had no ECO stage, so the last violations could only be
+       mended by running the whole flow again.
+     - moderate
+     - Stage ``eco`` on the routed database: electrical, setup and hold
+       repair where there is a miss, incremental global and detailed
+       routing; finish, sign-off and the views read its database.
+     - Both levels: the stage leaves a clean layout unchanged (the tile's
+       DEF bit for bit); planted failures stop it.
+   * - L2-8
+     - While the layout had shorts, flat timing read sign-off's parasitics.
+     - minor
+     - The top's own extraction runs on the clean layout, and the flat
+       summary names the files it read.
+     - Flat timing on run top_route_12.
+   * - L2-9
+     - The starting utilizations were quoted at different stages (top at
+       route, tile at placement).
+     - minor
+     - Both are measured after the first global placement, before repair,
+       from a database saved there.
+     - ``make check`` on both levels.
+   * - L2-10
+     - The routed pictures showed only a wash of metal.
+     - minor
+     - ``make pictures``: placement with fences and macros, congestion,
+       drop of each rail, markers and clock nets, for each level.
+     - ``doc/images/``.

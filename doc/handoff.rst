@@ -58,10 +58,11 @@ every arc (about 25 ps). The models carry the clock tree's insertion delay.
 
 The tile's models come from the flow (``make LEVEL=txeq_tile views``), with the tile's own
 extracted parasitics. The top's come from ``make LEVEL=txeq handoff-views``, which reads the tiles
-as netlists with their parasitics, not as their models. The top has no SPEF of its own, since the
-flow's extraction refuses a layout with shorts, so it reads sign-off's extraction
-(``build/signoff/txeq/parasitics/CORNER.spef``). Without that, it estimates the wires from the
-placement and takes the tiles by their models. The second line of each top model says which.
+as netlists with their parasitics, not as their models, and the top's own extraction
+(``build/txeq/final.spef``). Were that extraction refused, as it was while the layout had shorts,
+the models would read sign-off's (``build/signoff/txeq/parasitics/CORNER.spef``), or else estimate
+the wires from the placement and take the tiles by their models. The second line of each top model
+says which parasitics it read.
 
 Delay arcs hold the delays without the on-chip derates, and the level above applies its own 5%.
 The setup and hold constraints already include them. Each clock to output has two timing groups,
@@ -140,12 +141,18 @@ whichever is larger, since that error would reach silicon. It may be pessimistic
 because that error only costs margin at the level above. The comparison of every port is written
 to ``model_check/compare_CORNER.txt``.
 
+The top's models pass at all three corners. The tile's fail: at SS, 22 figures miss, all on the
+neighbour inputs, where setup is up to 29 ps optimistic. When the worst path into a flop starts at
+another register, the model writer of the layout tool drops the input's path to that flop. The
+tile's hold figures on the same inputs are up to 23.5 ps pessimistic. These inputs have about
+280 ps of slack at SS in the top, and flat timing of the top, which reads the tiles' netlists,
+checks them. The miss is listed, not mended, and ``make handoff-check`` fails on it.
+
 
 Making the package
 ==================
 
-The views and descriptions are made per level, after the level's final stage and, for the top,
-after a sign-off run that has extracted its parasitics.
+The views and descriptions are made per level, after the level's final stage.
 
 .. code-block:: text
 

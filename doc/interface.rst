@@ -211,8 +211,8 @@ The budgets that the limits leave open are set as follows.
   half the ``aclk`` period.
 * In ``shift`` the tester drives and samples every port through the chip's
   scan network on the same 5 ns clock, and each side gets half the period.
-  In ``func`` the scan ports hold still, so they get the whole cycle (a
-  budget of 0 ps).
+  In ``func`` the scan ports hold still, so the tester's side gets only
+  50 ps and the chains the rest of the cycle.
 * Until the neighbouring blocks give their own figures, every input is driven
   by an ASAP7 ``BUFx2`` cell, and ``clk`` by a ``BUFx4``. The code outputs
   carry 1.5 fF, one flop input of the abutting serializer and a few microns

@@ -213,17 +213,19 @@ Feeders
 -------
 
 ``txeq_feeder`` holds F1, F2 and F3. F1 sits under the symbol pins on the
-north edge of the upper band. F2 zeroes idle cycles and sits along the band's
-south edge, one group per tile. F3 sits in a fence in the feeder strip above
-its tile. The F2 to F3 hop is the longest wire in the design, at most about
-330 um to tile 7 under the notch.
+north edge of the upper band, each register in a column under its own pin.
+F2 zeroes idle cycles and sits along the band's south edge in the same
+columns. F3 sits in a fence in the feeder strip above its tile. The F2 to F3
+hop is the longest wire in the design, about 330 um to tile 7 under the
+notch.
 
-This hop has no repeaters. A repeater could only stand in the strip, and each
-one pulled its net back down to the few M6 tracks near the strip, which gave
-detours of up to 280 um (R3-2). Instead each F2 register has its own strong
-driver (``BUFx4f``) beside it in the F2 rows, the receiving buffers stand in
-the F3 fence, and the net between them runs on M6 and M7 and is kept out of
-repair. The register's own output net stays free for the scan chain.
+Each F2 register has its own strong driver (``BUFx4f``) beside it in the F2
+rows, and the receiving buffers stand in the F3 fence. A repeater in the
+strip pulled its net back to the few M6 tracks there, which gave detours of
+up to 280 um (R3-2), so the repeaters stand in rows of the channels between
+the tiles instead, on the net's own M6 row (L2-4). The feed nets and their
+cells are kept out of repair. The register's own output net stays free for
+the scan chain.
 
 History capture
 ---------------
@@ -633,19 +635,24 @@ The tile's pins are placed as follows.
 Upper band
 ----------
 
-F1 takes 7.02 um (26 rows) along the band's north edge, under the symbol
-pins and above the SRAMs. The symbol ports' own buffers stay where placement
-put them, next to the pins, and hold repair adds its cells behind them
-(R4-2). The four SRAMs stand upright in two mirrored pairs
-(``MY`` then ``R0``) at y = 129.024, with 1.08 um of rows above and below
+F1 takes 9.18 um (34 rows) along the band's north edge, under the symbol
+pins and above the SRAMs. The 1,281 symbol pins stand in bit order, evenly
+over the M5 tracks that the core grid's straps leave free (one every 1.75
+tracks). Every F1 register is fixed before placement in a column of 27 sites
+under its own pin, about 15 to a column, filling the column from its south
+row up (``flow/txeq/feeder_columns.tcl``). F1 has no fence, so that the
+symbol ports' own buffers stay under their pins and the hold cells behind
+them stay beside their registers (R4-2, L2-2). The four SRAMs stand upright in two mirrored pairs
+(``MY`` then ``R0``) at y = 126.864, with 1.08 um of rows above and below
 them. Each pair has its pin edges facing a channel of 18.144 um, which holds
 the capture and LMS logic close to the back-channel on the west edge. The
 SRAMs sit at x = 1.08, 35.944, 53.096 and 87.96. The register file stands in
-``R0`` at (117.072, 179.424), east of the second pair, with 12.1 um of logic
-on either side. F2 and relay 1 of the coefficient bus take the 10.8 um of
-rows along the band's south edge, where the feed to the tiles begins. These
-rows are twice what the registers alone need, because they also hold the
-feed drivers.
+``R0`` at (117.072, 177.264), east of the second pair, with 12.1 um of logic
+on either side. F2 and relay 1 of the coefficient bus take the 8.64 um
+(32 rows) along the band's south edge, where the feed to the tiles begins.
+Each F2 register stands in the column of its F1 register, filling it from
+the fence's north row down, so that the F1 outputs run straight south over
+the SRAMs. The rows also hold the feed drivers, at 63% in all.
 
 Every macro is placed on a grid of 0.432 um, which is common to the sites
 and to the M3, M4 and M5 tracks. The tiles' own tracks therefore run on into
@@ -659,8 +666,20 @@ The symbol feed and relay 1 of the coefficient bus run from the F2 fence
 east over the tiles on M6 and down to the F3 fences, 2.7 um high and 2.16 um
 above each tile. The longest feed net reaches tile 7, about 330 um from F2.
 The top routes on M1 to M7 and crosses the tiles on M6 (horizontal) and M7
-(vertical). The feed carries no repeaters, and the nets to the far tiles are
-over the slew limit (R4-8). The core reaches 1.62 um below the tiles, and
+(vertical).
+
+Each of the seven channels between the tiles holds 395 rows of 40 sites with
+a tap at each end, two sites clear of either tile. Every feed net is given a
+row: the nets of tiles 1 to 3 the rows under the strip, then the
+coefficient nets, then tiles 4 to 7 further down, about three nets a row.
+It takes a ``BUFx6f`` repeater in the channel west of its tile, and in every
+second channel westwards while the stretch back to F2 is over 100 um, never
+less than 30 um east of its F2 register. A stretch is then at most about
+170 um of wire with its climb. A coefficient net takes a repeater in every
+second channel, which also drives the receivers of the two tiles beside it.
+The nets of tile 0 run straight down into its F3 fence. A channel row holds
+three repeaters at most, since each takes a net down from M6 and one back
+up (2,444 repeaters, 640 in channel 2, where tiles 3, 5, 6 and 7 meet). The core reaches 1.62 um below the tiles, and
 five rows there hold one BUFx2 for each code port, placed under the tile's
 code pin and the port, which share an M3 track. Consecutive pins take
 consecutive rows, so buffers in a row stand 0.54 um apart. The row next to
@@ -671,13 +690,19 @@ Supply
 ------
 
 Each tile has M1 and M2 rails along its rows and VDD and VSS straps on M5
-over its full height. The top has M1 and M2 rails and M5 straps every 5.4 um
-in the band and the strip, and a mesh over the whole L of M6 (0.288 um
+over its full height. The top has M1 and M2 rails and M5 straps every
+4.608 um, a twelfth of the tile pitch, so that a strap pair runs down the
+middle of every channel between the tiles, and a mesh over the whole L of M6 (0.288 um
 straps every 5.4 um) and M7 (0.544 um straps every 10.8 um). The M6 to M7
 vias use a cut pitch of 0.078 um, because the default arrays put the cuts
 closer than the rules allow. The M6 straps land on the tiles' M5 straps
 (4,480 vias in all). Over the SRAMs an M5 grid every 2.7 um crosses their M4
-supply straps. The M7 straps are the top's supply pins.
+supply straps. Its halo of 1.08 um is kept on the pin edges only, so that
+the rows above and below the SRAMs keep the core grid's straps and vias
+(L2-5). An M5 obstruction one track wide over the register file's pin
+column makes the router enter every pin on M4 from the west, since a via
+onto a pin needs M4 beyond the pin's end, where the abstract's supply straps
+begin 24 nm away (L2-3). The M7 straps are the top's supply pins.
 
 Clock tree
 ----------
@@ -688,8 +713,8 @@ buffers from the clock port along the strip, to its middle and then to the
 middle of each half of the row of tiles (R4-1). The tree builder balances
 the top's registers against that trunk and the tile's internal insertion
 delay as the tile's timing view gives it, so that the top's flops and the
-tiles' registers see the clock at the same time. At SS the tiles' pins see
-the clock at 187 ps and the top's registers at about 446 ps. Each SRAM and
+tiles' registers see the clock at the same time. At SS the top's registers
+see the clock at about 437 ps. Each SRAM and
 register file clock pin gets a leaf buffer of its own beside it, driven like
 the leaf of the nearest register, so the macros arrive with the registers
 around them (R4-4). The trunks above the leaves are routed on M5 to M7. F3 to T1 is a path
@@ -706,13 +731,18 @@ tree behind the clock gate.
      - SS
      - TT
      - FF
-   * - insertion delay (mean arrival)
-     - 265 ps
-     - 189 ps
-     - 145 ps
+   * - tile, insertion delay (mean arrival)
+     - 233 ps
+     - 165 ps
+     - 126 ps
+   * - top's registers, mean arrival from ``clk``
+     - 437 ps
+     - 307 ps
+     - 233 ps
 
-The tile's skew is 12 ps. Its tree is built on M5 and its timing views carry
-the insertion delay above.
+The tile's skew is 21 ps and the top's 26 ps, by sign-off's clocks check of
+runs tile_signoff_3 and top_signoff_4. The tile's tree is built on M5 and its
+timing views carry its insertion delay.
 
 
 Sizes and margins
@@ -755,11 +785,11 @@ under the notch, so the foot ends at y = 116.91.
 Band
 ----
 
-The band's height comes from its rows and macros, 10.8 um of F2 rows, the
-84 um SRAMs with 1.08 um of rows above and below, and 7.02 um of F1 rows.
+The band's height comes from its rows and macros, 8.64 um of F2 rows, the
+84 um SRAMs with 1.08 um of rows above and below, and 9.18 um of F1 rows.
 That is 103.98 um, rounded up to 386 rows, or 104.22 um. F1 had 5.94 um at
-first. The hold cells of 1,281 inputs did not fit there (runs top_route_1
-and top_route_2).
+first and 7.02 um later. The hold cells of 1,281 inputs did not fit beside
+their registers in either (runs top_route_1, top_route_2 and top_route_8).
 
 Its width is the larger of what the area and the macros need.
 
@@ -780,9 +810,14 @@ Top utilization
 
 The L's core is 65,454 um2. The tiles take 8 x 52.92 x 106.65 = 45,151 um2
 and the channels 7 x 2.376 x 106.65 = 1,774 um2, which leaves 18,529 um2 for
-the top. Its cells and SRAMs (8,927 um2 before the port buffers) fill 48.2%
-of that at the floorplan, and the routed top's cells and SRAMs (10,933 um2)
-59.0%.
+the top. Its cells and SRAMs (8,926 um2 after the scan swap) fill 48.2% of
+that at the floorplan. After the first global placement, before any repair,
+they fill 58.1% (10,763 um2), since the feed's 2,444 repeaters, its drivers
+and receivers are placed before it and the timing-driven placement buffers
+long nets. The routed top's cells and SRAMs (11,524 um2) fill 62.2%. The
+tile is measured the same way: 57.9% at the floorplan and 59.9% after the
+first global placement. Both figures come from ``make check``, which reads
+the database that placement saves right after its first global placement.
 
 The L covers 66,206 um2 against the plan's 57,800 um2, because the tiles came
 out 106.65 um high instead of the planned 91.8 um.
@@ -842,7 +877,8 @@ Threshold voltage
 -----------------
 
 SLVT cells may be at most 25% of the cells at each level, counted by our own
-script. The routed tile has 12.6% and the top's synthesized logic 1.6%.
+script. The routed tile has 11.1%, the top's synthesized logic 1.6% and the
+routed top 2.4%.
 
 Latency
 -------
@@ -929,10 +965,10 @@ Synthesis runs at SS. Areas after the scan swap count every flop as
      - 5,899 um2
    * - top SLVT share, routed
      - at most 25%
-     - 4.0%
+     - 2.4%
    * - top utilization
      - 52% at the start
-     - 48.2% at the floorplan, 59.0% routed
+     - 48.2% at the floorplan, 58.1% after global placement, 62.2% routed
 
 
 RTL freeze
@@ -954,16 +990,20 @@ The L covers 66,206 um2.
 Sign-off status
 ===============
 
-The tile is signed off. Its whole run passes all 26 checks that apply, with
-setup slack of +41.7 ps at SS, hold slack of +10.7 ps at FF, 20.7 mW on the
-tile bench's workload and an IR drop of 0.21% (run tile_signoff_1).
+Both levels are signed off at commit ``e3beb58``. The tile's whole run passes
+all 28 checks that apply, with setup slack of +41.7 ps at SS, hold slack of
++10.7 ps at FF, 20.7 mW on the tile bench's workload and an IR drop of 0.21%
+(run tile_signoff_3). The top's whole run passes all 30 checks that apply,
+reading that tile's GDS, LEF and views, with setup slack of +58.2 ps at SS,
+hold slack of +10.9 ps at FF, no pin over a slew or load limit, a clean route,
+LVS and DRC (on the deck's 207 windows), 239.1 mW and a static drop of 1.58%
+on VDD and 1.87% on VSS (run top_signoff_4). The layout changes that closed
+the top are in ``runs/top_route_7.rst`` and rows L2-1 to L2-10 of *BUCKIE-TXEQ
+design review*.
 
-The top is not. Its whole run passes 24 checks, among them the function,
-equivalence, crossings, timing, clock tree, power and levels checks, with
-setup slack of +31.6 ps at SS and hold slack of +11.5 ps at FF. Five stay
-open: 772 pins of the unrepeated feed are over the slew limit; the router
-leaves 764 markers and LVS finds 103 shorts; the deck finds 58 rule faults;
-and the static drop is 2.80%. The shorts, faults and the worst drop lie at
-the south edge of the F1 rows and at the register file's pin edge (R4-6 to
-R4-8). ``signoff/pending`` lists each with its figure, and the run records
-carry the causes (run top_signoff_2).
+Flat timing of the top with the tiles' netlists and the flow's own
+parasitics meets requirement 6: +36.0 ps of setup at SS, +10.7 ps of hold at
+FF in both modes, +36.5 ps on F3 to T1 and +91.8 / +107.5 ps on the neighbour
+paths. The project's model check fails on the tile's timing model, which is
+up to 29 ps optimistic on its neighbour inputs' setup; that stays a listed
+miss (*BUCKIE-TXEQ integration notes*, Known limitations).

@@ -23,6 +23,16 @@ top_route_5            e50f7b4  route, GDS      -16.2      n/a     -2.2      n/a
 top_signoff_1          f262117  whole sign-off  -16.2      n/a     -2.2      n/a         786    4,894 um2
 top_route_6            b1fd627  route, GDS      +31.6      0       +11.5     n/a         714    5,041 um2
 top_signoff_2          b1fd627  whole sign-off  +31.6      0       +11.5     n/a         764    5,041 um2
+top_route_7            49d6d2b  route           n/a        n/a     n/a       n/a         548    n/a
+top_route_8            49d6d2b  route           -299 GR    n/a     +13.0 GR  686 edges   489    n/a
+top_route_9            49d6d2b  route, GDS      +34.1      0       +12.0     89 edges    0      n/a
+top_route_10           49d6d2b  global route    failed     n/a     n/a       GRT-0116    n/a    n/a
+top_route_11           49d6d2b  route, GDS      +29.5      0       +11.8     143 edges   0      5,534 um2
+top_route_12           6b23bac  route, ECO, GDS +49.2      0       +11.0     n/a         0      5,625 um2
+tile_signoff_2         9afee09  whole sign-off  +41.7      0       +10.7     n/a         0      3,536 um2
+top_signoff_3          9afee09  whole sign-off  +56.7      0       +10.9     n/a         0      5,632 um2
+tile_signoff_3         e3beb58  whole sign-off  +41.7      0       +10.7     n/a         0      3,536 um2
+top_signoff_4          e3beb58  whole sign-off  +58.2      0       +10.9     n/a         0      5,645 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -33,4 +43,8 @@ free. The top's WNS leaves out eight scan_en endpoints that the flow's constrain
 Runs top_route_2 and top_route_3 were made on the working tree over the commit named, with the
 changes that commit c0e71fd then took in; the lettered trials of that series are in
 ``runs/top_route_2.rst``. The router markers of top_signoff_1 and top_signoff_2 are sign-off's count; the other rows give the
-router's own.
+router's own. Runs top_route_7 to 11 were made on the working tree over commit 49d6d2b, with the
+changes that commit 6b23bac took in; the partial sign-off runs try1 and try2 on runs 9 and 11 are in
+``runs/top_route_7.rst``. Run top_route_12 is the ECO'd layout of commit e3beb58 (the ECO of
+6b23bac left it unchanged; that of e3beb58 repaired the scan enable's tree). Run top_signoff_3 was
+stopped before its DRC check, once its electrical check had failed (``runs/top_signoff_3.rst``).

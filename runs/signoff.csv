@@ -1,19 +1,19 @@
 name,figure,value
-txeq,bench_latency_cycles,7
+txeq,bench_max_latency_cycles,7
 txeq,bench_report_interval_cycles,36
 txeq,bench_symbols_per_cycle,640
-txeq,cell_area_um2,5040.92
+txeq,cell_area_um2,5644.69
 txeq,core_area_um2,97105.5
 txeq,die_area_um2,98298.6
 txeq,excepted_endpoints,0
 txeq,exceptions,2
-txeq,hold_slack_ns,0.011513
+txeq,hold_slack_ns,0.01088
 txeq,period_ns,0.941
-txeq,power_mw,235.748
-txeq,setup_slack_ns,0.031591
+txeq,power_mw,239.116
+txeq,setup_slack_ns,0.058248
 txeq,synth_cells,16643
 txeq,timed_endpoints,37456
-txeq,wire_length_um,794645
+txeq,wire_length_um,802930
 txeq_tile,bench_cycles,6056
 txeq_tile,cell_area_um2,3535.55
 txeq_tile,core_area_um2,5615.34
