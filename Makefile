@@ -111,7 +111,7 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha
 # Clock tree
 # From the tree on, every stage repairs and reports the slow and the fast corner in both modes.
 FAST_LIB_FILES := $(call corner_libs,FF)
-FAST_MACRO_LIBS ?= $(patsubst %_$(CORNER).lib,%_FF.lib,$(MACRO_LIBS))
+FAST_MACRO_LIBS := $(patsubst %_$(CORNER).lib,%_FF.lib,$(MACRO_LIBS))
 export FAST_LIB_FILES FAST_MACRO_LIBS SDC_SHIFT
 CORNER_INPUTS := $(SDC_SHIFT) flow/common/corners.tcl flow/common/report.tcl $(COMMON)
 CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_LAYERS_HOOK) $(CORNER_INPUTS)

@@ -36,9 +36,9 @@ FLAT_TILE_BUILD := build/txeq_tile
 FLAT_MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 
 # Synthesis
-SYNTH_EFFORT ?= medium
-SYNTH_AIM ?= 0.93
-LEAK_PRICE ?=
+SYNTH_EFFORT := medium
+SYNTH_AIM := 0.93
+LEAK_PRICE :=
 
 # Floorplan
 UTILIZATION := 52

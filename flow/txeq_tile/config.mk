@@ -9,9 +9,9 @@ SDC_SHIFT := constraints/txeq_tile.shift.sdc
 # Synthesis
 # Synthesis aims at 93% of the period, which leaves about 65 ps for the scan swap (some 18 ps a
 # path) and for what placement loses on the estimate.
-SYNTH_EFFORT ?= high
-SYNTH_AIM ?= 0.93
-LEAK_PRICE ?=
+SYNTH_EFFORT := high
+SYNTH_AIM := 0.93
+LEAK_PRICE :=
 
 # Floorplan
 UTILIZATION := 58
