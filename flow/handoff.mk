@@ -92,11 +92,12 @@ model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(c
 	    $(MODEL_CHECK_DIR)/model_$$corner.txt --level $(LEVEL) -o $(MODEL_CHECK_DIR)/compare_$$corner.txt || status=1; \
 	done; exit $$status
 
-# Planted fault: the model's first setup arc 50 ps short at the slow corner. It must fail.
+# Planted fault: the model's first setup arc shifted by MODEL_PLANT_SHIFT (tests/cases/planted.mk) at
+# the slow corner. It must fail.
 model-check-bad: $(MODEL_CHECK_DIR)/flat_SS.txt $(MODEL_CHECK_DIR)/wrapper.v $(MODEL_CHECK_DIR)/check.sdc
 	@mkdir -p $(HANDOFF_PLANTED)
 	python3 flow/handoff/model_check.py plant $(VIEW_DIR)/$(DESIGN_TOP)_SS.lib --timing-type setup_rising \
-	  --shift -50 -o $(HANDOFF_PLANTED)/$(DESIGN_TOP)_SS.lib
+	  --shift $(MODEL_PLANT_SHIFT) -o $(HANDOFF_PLANTED)/$(DESIGN_TOP)_SS.lib
 	$(call port_timing,model,SS,$(HANDOFF_PLANTED)/model_SS.txt,$(HANDOFF_PLANTED)/$(DESIGN_TOP)_SS.lib,$(MODEL_CHECK_DIR)/wrapper.v,$(DESIGN_TOP)_model)
 	python3 flow/handoff/model_check.py compare $(MODEL_CHECK_DIR)/flat_SS.txt $(HANDOFF_PLANTED)/model_SS.txt \
 	  --level "$(LEVEL) planted"

@@ -3,6 +3,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# With --check-cases FILE, only read a list of planted faults: every line that is not blank or a
+# comment must hold four tab-separated fields, with a phase of tile, top, sim or layout.
+# With --phase NAME, run only the planted faults of that phase.
+if [ "${1:-}" = "--check-cases" ]; then
+  bad=0
+  n=0
+  cases=0
+  while IFS= read -r line; do
+    n=$((n + 1))
+    case "$line" in ''|'#'*) continue ;; esac
+    IFS=$'\t' read -r phase name says args extra <<< "$line"
+    case "$phase" in tile|top|sim|layout) ;; *) echo "line $n: unknown phase '$phase'"; bad=1; continue ;; esac
+    if [ -z "$args" ] || [ -n "${extra:-}" ]; then
+      echo "line $n: not four tab-separated fields"
+      bad=1
+      continue
+    fi
+    cases=$((cases + 1))
+  done < "$2"
+  echo "$cases cases in $2"
+  [ "$cases" -gt 0 ] && [ "$bad" -eq 0 ] || { echo "FAIL cases: $2 does not parse"; exit 1; }
+  exit 0
+fi
+
 THREADS="${THREADS:-4}"
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
@@ -46,6 +70,47 @@ step_fails() {
   fi
 }
 
+# The planted faults of one phase, from tests/cases/planted_faults.tsv. A line that does not hold
+# four fields, or a phase without cases, fails CI.
+CASES=tests/cases/planted_faults.tsv
+planted() {
+  local phase="$1" count=0 line_no=0 case_phase name says args
+  if [ ! -f "$CASES" ]; then
+    failed=$((failed + 1)); failures+=("planted_$phase"); echo "FAIL planted_$phase: $CASES is missing"
+    return
+  fi
+  while IFS= read -r line; do
+    line_no=$((line_no + 1))
+    case "$line" in ''|'#'*) continue ;; esac
+    IFS=$'\t' read -r case_phase name says args extra <<< "$line"
+    if [ -z "$args" ] || [ -n "${extra:-}" ]; then
+      failed=$((failed + 1)); failures+=("cases_line_$line_no")
+      echo "FAIL $CASES line $line_no: not four tab-separated fields"
+      continue
+    fi
+    [ "$case_phase" = "$phase" ] || continue
+    count=$((count + 1))
+    # shellcheck disable=SC2086
+    step_fails "$name" "$says" make $args THREADS="$THREADS"
+  done < "$CASES"
+  if [ "$count" -eq 0 ]; then
+    failed=$((failed + 1)); failures+=("planted_$phase"); echo "FAIL planted_$phase: no cases in $CASES"
+  fi
+}
+
+if [ "${1:-}" = "--phase" ]; then
+  planted "$2"
+  echo "${passed} passed, ${failed} failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
+# The list of planted faults parses, and a copy with one field lost does not
+step cases bash scripts/ci_checks.sh --check-cases "$CASES"
+mkdir -p "$LOG_DIR/planted"
+grep -v '^#' "$CASES" | head -1 | cut -f 1-3 > "$LOG_DIR/planted/cases.tsv"
+step_fails cases_planted_field "FAIL cases" bash scripts/ci_checks.sh --check-cases "$LOG_DIR/planted/cases.tsv"
+
 # Function: lock, design, bench, coverage and mutants of the top, and of the tile with its own bench
 step function signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$THREADS"
 step tile_function signoff run signoff/txeq_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function -j "$THREADS"
@@ -56,27 +121,19 @@ step tile_equivalence make LEVEL=txeq_tile THREADS="$THREADS" equivalence
 step tile_early make LEVEL=txeq_tile THREADS="$THREADS" early
 step tile_check make LEVEL=txeq_tile THREADS="$THREADS" check
 step tile_constrained make LEVEL=txeq_tile THREADS="$THREADS" check-constrained
-step_fails tile_check_planted_move "FAIL lane_columns" make LEVEL=txeq_tile THREADS="$THREADS" check-bad
-step_fails tile_check_planted_vt "FAIL slvt_share" make LEVEL=txeq_tile THREADS="$THREADS" check-bad-vt
-step_fails tile_check_planted_area "FAIL utilization" make LEVEL=txeq_tile THREADS="$THREADS" check-bad-area
-step_fails tile_check_planted_chain "FAIL scan_chains" make LEVEL=txeq_tile THREADS="$THREADS" check-bad-chain
-step_fails tile_constrained_planted_gap "constraints leave endpoints untimed" make LEVEL=txeq_tile THREADS="$THREADS" check-constrained-bad
+planted tile
 
 # Top through global placement on the tile's views, and its early sign-off
 step tile_views make LEVEL=txeq_tile THREADS="$THREADS" views
 step top_place make LEVEL=txeq THREADS="$THREADS" place
 step top_early make LEVEL=txeq THREADS="$THREADS" early
 step top_check make LEVEL=txeq THREADS="$THREADS" check
-step_fails top_check_planted_notch "FAIL notch" make LEVEL=txeq THREADS="$THREADS" check-bad
-step_fails top_check_planted_vt "FAIL slvt_share" make LEVEL=txeq THREADS="$THREADS" check-bad-vt
-step_fails top_check_planted_area "FAIL utilization" make LEVEL=txeq THREADS="$THREADS" check-bad-area
-step_fails top_check_planted_chain "FAIL scan_chains" make LEVEL=txeq THREADS="$THREADS" check-bad-chain
+planted top
 
 # Scan shift through the tile's chains, and the four-state reset simulation of the RTL
 step tile_scan_sim make LEVEL=txeq_tile THREADS="$THREADS" scan-sim
-step_fails tile_scan_sim_planted_break "failed" make LEVEL=txeq_tile THREADS="$THREADS" scan-sim-bad
 step reset_sim make LEVEL=txeq THREADS="$THREADS" reset-sim
-step_fails reset_sim_planted_fault "failed" make LEVEL=txeq THREADS="$THREADS" reset-sim-bad
+planted sim
 
 echo
 if [ "$failed" -gt 0 ]; then

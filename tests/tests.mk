@@ -1,6 +1,7 @@
 # Scan shift through the routed netlist and the four-state reset check of the RTL
 
 include tools/sim.mk
+include tests/cases/planted.mk
 
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 
@@ -13,7 +14,6 @@ SCAN_DIR = $(BUILD)/scan_sim
 SCAN_NETLIST = $(BUILD)/final.v
 SCAN_BLOCKS_txeq := build/txeq_tile/final.v
 SCAN_BLOCKS = $(SCAN_BLOCKS_$(LEVEL))
-SCAN_BREAK_CHAIN ?= 2
 
 # $(1) is the netlist, $(2) the work folder
 define scan_flush
@@ -51,10 +51,11 @@ reset-sim: $(RESET_DIR)/cells.v
 	$(call run_reset_sim,$(RESET_DIR)/sim.log,$(RESET_RTL) $(RESET_SOURCES)); \
 	  status=$$?; cat $(RESET_DIR)/sim.log; exit $$status
 
-# Planted fault: the AXI handshake state core_wait without its reset. It must fail.
-reset-sim-bad: $(RESET_DIR)/cells.v
+# Planted fault: the AXI handshake state core_wait without its reset (the line in
+# tests/cases/reset_plant.txt taken out). It must fail.
+reset-sim-bad: $(RESET_DIR)/cells.v $(RESET_PLANT_LINE)
 	@mkdir -p $(RESET_DIR)/planted
-	test "$$(grep -c "core_wait <= 1'b0;" rtl/txeq_axi.sv)" = 1
-	sed "/core_wait <= 1'b0;/d" rtl/txeq_axi.sv > $(RESET_DIR)/planted/txeq_axi.sv
+	test "$$(grep -c -F -f $(RESET_PLANT_LINE) rtl/txeq_axi.sv)" = 1
+	grep -v -F -f $(RESET_PLANT_LINE) rtl/txeq_axi.sv > $(RESET_DIR)/planted/txeq_axi.sv
 	$(call run_reset_sim,$(RESET_DIR)/planted/sim.log,$(subst rtl/txeq_axi.sv,$(RESET_DIR)/planted/txeq_axi.sv,$(RESET_RTL)) $(RESET_SOURCES)); \
 	  status=$$?; cat $(RESET_DIR)/planted/sim.log; exit $$status
