@@ -142,9 +142,12 @@ because that error only costs margin at the level above. The comparison of every
 to ``model_check/compare_CORNER.txt``.
 
 The top's models pass at all three corners. The tile's fail: at SS, 22 figures miss, all on the
-neighbour inputs, where setup is up to 29 ps optimistic. When the worst path into a flop starts at
-another register, the model writer of the layout tool drops the input's path to that flop. The
-tile's hold figures on the same inputs are up to 23.5 ps pessimistic. These inputs have about
+neighbour inputs, where setup is up to 29 ps optimistic. The layout tool's model writer counts
+these setup arcs from a clock arrival near the latest in the tile's tree rather than from the
+endpoint flop's own, and the inputs' long paths inside the tile (about 600 ps at SS) put the
+error over the tolerance. Unsetting the derates, a false path between registers and OpenSTA's
+own writer were tried in the view session and none mends it (run ``tile_model_check_1``). Some
+hold figures on ``nbr_west_in`` are up to 23.5 ps pessimistic. These inputs have about
 280 ps of slack at SS in the top, and flat timing of the top, which reads the tiles' netlists,
 checks them. The miss is listed, not mended, and ``make handoff-check`` fails on it.
 

@@ -576,10 +576,13 @@ The known limitations are listed below.
      - The model is up to 29.0 ps optimistic on the setup of ``nbr_*_in``
        against flat timing (``nbr_west_in[5]`` at SS, 462.1 ps flat against
        433.0 ps in the model), where the model check allows 5 ps or 3%. The
-       check misses on 41 setup arcs at SS, 32 at TT and 24 at FF. It also
-       finds ``nbr_west_in`` up to 23.5 ps pessimistic on hold, against
-       10 ps or 5% (7 arcs at SS, 5 at TT and 3 at FF), which costs only
-       margin. Every arc of the other ports is within its tolerance
+       check misses on 22 port figures at SS, 21 at TT and 11 at FF, most
+       of them setup. It also finds ``nbr_west_in`` up to 23.5 ps
+       pessimistic on hold, against 10 ps or 5%, which costs only margin.
+       The layout tool's model writer counts these setup arcs from a clock
+       arrival near the latest in the tile's tree rather than from the
+       endpoint flop's own; changes of the view session and OpenSTA's own
+       writer were tried and none mends it (run ``tile_model_check_1``). Every arc of the other ports is within its tolerance
        (``build/txeq_tile/model_check/compare_*.txt``). The neighbour paths
        run only between tiles inside the block. The top's sign-off times the
        tiles by their models, while flat timing reads their netlists and

@@ -33,6 +33,7 @@ tile_signoff_2         9afee09  whole sign-off  +41.7      0       +10.7     n/a
 top_signoff_3          9afee09  whole sign-off  +56.7      0       +10.9     n/a         0      5,632 um2
 tile_signoff_3         e3beb58  whole sign-off  +41.7      0       +10.7     n/a         0      3,536 um2
 top_signoff_4          e3beb58  whole sign-off  +58.2      0       +10.9     n/a         0      5,645 um2
+tile_model_check_1     08f7275  model check     n/a        n/a     n/a       n/a         n/a    n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
