@@ -41,6 +41,7 @@ HOLD_CELLS :=
 HOLD_ROUNDS := 1
 ECO_REPAIRS := design setup hold
 PLANT_TCL := flow/checks/plant_moved_register.tcl
+SIGNOFF_ARGS ?=
 include flow/$(LEVEL)/config.mk
 include tools/flow.mk
 .DEFAULT_GOAL := finish
@@ -249,16 +250,19 @@ ci:
 # Every result from the committed files: both levels to GDS with their views, the whole sign-off
 # run of each, flat timing on the flow's own parasitics, the requirement 8 check, the own
 # simulations, the hand-off package and its checks, and the review pictures. Every step runs, and
-# any failure fails the target.
+# any failure fails the target. The planted faults on the routed layouts (the layout phase of
+# tests/cases/planted_faults.tsv) must each fail. A release passes SIGNOFF_ARGS="--release --record" to both runs.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq finish handoff-views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim scan-description || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim scan-description || status=1; \
-	$(MAKE) --no-print-directory handoff-check handoff || status=1; \
-	signoff run signoff/txeq_tile.toml || status=1; \
-	signoff run signoff/txeq.toml || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	bash scripts/ci_checks.sh --phase layout || status=1; \
+	signoff run signoff/txeq_tile.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/txeq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile pictures || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq pictures || status=1; \
 	exit $$status

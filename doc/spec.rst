@@ -990,7 +990,8 @@ The L covers 66,206 um2.
 Sign-off status
 ===============
 
-Both levels are signed off at commit ``e3beb58``. The tile's whole run passes
+Both levels end their whole sign-off runs ``SIGNOFF PASS`` at commit
+``e3beb58``. The tile's whole run passes
 all 28 checks that apply, with setup slack of +41.7 ps at SS, hold slack of
 +10.7 ps at FF, 20.7 mW on the tile bench's workload and an IR drop of 0.21%
 (run tile_signoff_3). The top's whole run passes all 30 checks that apply,
@@ -1006,4 +1007,7 @@ parasitics meets requirement 6: +36.0 ps of setup at SS, +10.7 ps of hold at
 FF in both modes, +36.5 ps on F3 to T1 and +91.8 / +107.5 ps on the neighbour
 paths. The project's model check fails on the tile's timing model, which is
 up to 29 ps optimistic on its neighbour inputs' setup; that stays a listed
-miss (*BUCKIE-TXEQ integration notes*, Known limitations).
+miss (*BUCKIE-TXEQ integration notes*, Known limitations), and until it is
+mended the design is not called signed off for hand-off. OpenSTA's own model
+writer, tried as a stand-in on the tile at SS, missed on 1,182 of 1,754
+figures against 22.
