@@ -251,7 +251,8 @@ ci:
 # run of each, flat timing on the flow's own parasitics, the requirement 8 check, the own
 # simulations, the hand-off package and its checks, and the review pictures. Every step runs, and
 # any failure fails the target. The planted faults on the routed layouts (the layout phase of
-# tests/cases/planted_faults.tsv) must each fail. A release passes SIGNOFF_ARGS="--release --record" to both runs.
+# tests/cases/planted_faults.tsv) must each fail. A release passes SIGNOFF_ARGS=--release
+# to both runs; the sign-off command writes runs/signoff.csv only in a run of its own (--record).
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
