@@ -559,7 +559,9 @@ Known limitations
 =================
 
 Runs tile_signoff_3 and top_signoff_4 pass every check that applies, at commit
-``e3beb58``. An earlier whole run of the top (top_signoff_3, at commit
+``e3beb58``, and the release runs tile_release_1 and top_release_1 pass them again
+at commit ``ed2283d``, release 1.0, on a build from a clean checkout with the same
+layouts (``runs/release_1.rst``). An earlier whole run of the top (top_signoff_3, at commit
 ``9afee09``) failed electrical at SS on 84 pins of the ``scan_en`` tree, which
 the flow's constraints hide by case analysis; the flow's ECO stage now repairs
 that tree with the port free (``runs/top_signoff_3.rst``).

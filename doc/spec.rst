@@ -990,7 +990,12 @@ The L covers 66,206 um2.
 Sign-off status
 ===============
 
-Both levels end their whole sign-off runs ``SIGNOFF PASS`` at commit
+Release 1.0 is commit ``ed2283d``, with the RTL frozen at commit ``4fe58fe``
+(RTL freeze, above). A clean checkout of it with an empty build folder was
+built and signed off by ``make signoff SIGNOFF_ARGS=--release``: the release
+runs of both levels end ``SIGNOFF PASS`` (runs tile_release_1, 29 checks, and
+top_release_1, 31 checks), with every figure below unchanged. Both levels had
+first ended their whole sign-off runs ``SIGNOFF PASS`` at commit
 ``e3beb58``. The tile's whole run passes
 all 28 checks that apply, with setup slack of +41.7 ps at SS, hold slack of
 +10.7 ps at FF, 20.7 mW on the tile bench's workload and an IR drop of 0.21%
@@ -1008,6 +1013,7 @@ FF in both modes, +36.5 ps on F3 to T1 and +91.8 / +107.5 ps on the neighbour
 paths. The project's model check fails on the tile's timing model, which is
 up to 29 ps optimistic on its neighbour inputs' setup; that stays a listed
 miss (*BUCKIE-TXEQ integration notes*, Known limitations), and until it is
-mended the design is not called signed off for hand-off. OpenSTA's own model
-writer, tried as a stand-in on the tile at SS, missed on 1,182 of 1,754
-figures against 22.
+mended the design is not called signed off for hand-off. The layout tool's
+model writer counts those setup arcs from a later clock arrival than the
+endpoint flop's; OpenSTA's own model writer, tried as a stand-in on the tile
+at SS, missed on 1,182 of 1,754 figures against 22 (run tile_model_check_1).

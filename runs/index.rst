@@ -34,6 +34,8 @@ top_signoff_3          9afee09  whole sign-off  +56.7      0       +10.9     n/a
 tile_signoff_3         e3beb58  whole sign-off  +41.7      0       +10.7     n/a         0      3,536 um2
 top_signoff_4          e3beb58  whole sign-off  +58.2      0       +10.9     n/a         0      5,645 um2
 tile_model_check_1     08f7275  model check     n/a        n/a     n/a       n/a         n/a    n/a
+tile_release_1         ed2283d  release run     +41.7      0       +10.7     n/a         0      3,536 um2
+top_release_1          ed2283d  release run     +58.2      0       +10.9     n/a         0      5,645 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
