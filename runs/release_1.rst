@@ -60,3 +60,10 @@ with this build: all agreed but the top's SLVT share, which the README gave as 2
 after global placement) under "final checks"; the final check gives 2.6%, and the README now
 says so. The hand-off package's SHA-256 sums equal those of the package made at commit af99d9f,
 so the layouts, netlists and views are the same bytes.
+
+The sign-off command refuses ``--record`` in a release run ("CI and releases compare figures with
+the record; write it in a run of its own"). On the same build, ``signoff run
+signoff/txeq_tile.toml --record`` and then ``signoff run signoff/txeq.toml --record`` were run
+whole after the release runs: ``SIGNOFF PASS`` with 28 and 30 checks (record not applicable in a
+recording run), and ``runs/signoff.csv`` came out byte for byte as committed. A clean-clone run of
+``.ci/run`` on commit 1e51cea gave 26 passed, 0 failed.
