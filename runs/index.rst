@@ -28,7 +28,7 @@ top_route_8            49d6d2b  route           -299 GR    n/a     +13.0 GR  686
 top_route_9            49d6d2b  route, GDS      +34.1      0       +12.0     89 edges    0      n/a
 top_route_10           49d6d2b  global route    failed     n/a     n/a       GRT-0116    n/a    n/a
 top_route_11           49d6d2b  route, GDS      +29.5      0       +11.8     143 edges   0      5,534 um2
-top_route_12           6b23bac  route, ECO, GDS +49.2      0       +11.0     n/a         0      5,625 um2
+top_route_12           6b23bac  route/ECO/GDS   +49.2      0       +11.0     n/a         0      5,625 um2
 tile_signoff_2         9afee09  whole sign-off  +41.7      0       +10.7     n/a         0      3,536 um2
 top_signoff_3          9afee09  whole sign-off  +56.7      0       +10.9     n/a         0      5,632 um2
 tile_signoff_3         e3beb58  whole sign-off  +41.7      0       +10.7     n/a         0      3,536 um2
