@@ -2,7 +2,8 @@
 
 SYNTH_SCRIPT := tools/synth.tcl
 CLOCK_LAYERS_HOOK := tools/hooks/clock_layers.tcl
-export RTL_FILES SDC_FUNC BLACKBOXES SYNTH_EFFORT SYNTH_AIM LEAK_PRICE CLOCK_LAYERS_HOOK
+VIEW_HOOK := tools/hooks/views.tcl
+export RTL_FILES SDC_FUNC BLACKBOXES SYNTH_EFFORT SYNTH_AIM LEAK_PRICE CLOCK_LAYERS_HOOK VIEW_HOOK
 
 # gatesyn
 run_synthesis = gatesyn $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
