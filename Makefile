@@ -40,6 +40,7 @@ CLOCK_LAYERS :=
 HOLD_CELLS :=
 HOLD_ROUNDS := 1
 ECO_REPAIRS := design setup hold
+ADDER_SPLIT := 0
 PLANT_TCL := flow/checks/plant_moved_register.tcl
 SIGNOFF_ARGS ?=
 include flow/$(LEVEL)/config.mk
@@ -47,7 +48,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := finish
 
 export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
-export DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS ECO_REPAIRS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export ADDER_SPLIT DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS ECO_REPAIRS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
 export FLOW_SDC := $(BUILD)/flow.sdc
 
@@ -133,9 +134,9 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha
 # ECO on the routed database: repair on extracted wires where the extraction allows, then an
 # incremental route of what changed. The database is removed first, so that a run which ends
 # without saving one cannot pass on an old one.
-ECO_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_INPUTS)
+ECO_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/eco.tcl flow/common/adder_split.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_INPUTS)
 $(STAMPS)/eco.sha: $(BUILD)/route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(HOLD_CELLS) $(ECO_REPAIRS) $(THREADS))
+	$(call stamp,$(ECO_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(HOLD_CELLS) $(ECO_REPAIRS) $(ADDER_SPLIT) $(THREADS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	rm -f $@

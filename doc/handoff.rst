@@ -28,9 +28,23 @@ Contents
      - the timing model at each corner
    * - ``LEVEL.scan.txt``
      - the scan description
+   * - ``LEVEL.spef``
+     - the parasitics of the routed layout: the flow's one extraction (the platform's
+       ``rcx_patterns.rules``), which the timing models, the model check and the top's flat timing
+       read at SS, TT and FF alike. For static timing of the level above with the level as a
+       netlist (``read_spef -path`` under each instance, as the top's flat timing does), and for
+       checking the models.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode that sign-off ran on the level: ``func`` at 941 ps with
+       ``scan_en`` held at 0, ``shift`` at 5 ns with ``scan_en`` at 1. The port budgets in them are
+       the level's share of each crossing, for the integrator to meet from the other side. They
+       source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``,
+       which counts the port delays from the registers' mean clock arrival.
 
 The abstracts and models are copied without the tools' comment lines, so that a copy can be
-committed and compared with a rebuilt one. The scan descriptions are copied as they are.
+committed and compared with a rebuilt one. The scan descriptions, parasitics and constraints are
+copied as they are. A level whose routed layout has no extraction of the flow's own
+(``build/LEVEL/final.spef``) gets no package: ``make handoff`` stops and names the missing file.
 
 
 Abstracts

@@ -102,6 +102,23 @@ model-check-bad: $(MODEL_CHECK_DIR)/flat_SS.txt $(MODEL_CHECK_DIR)/wrapper.v $(M
 	python3 flow/handoff/model_check.py compare $(MODEL_CHECK_DIR)/flat_SS.txt $(HANDOFF_PLANTED)/model_SS.txt \
 	  --level "$(LEVEL) planted"
 
+# Probe of the timing-model writer (runs/model_writer_probe_1.rst): a small netlist with two clock
+# leaves of known latency, adders and a gate with one signal on three inputs; the graph's setup
+# and hold figure of each input against the model's, with the layout tool's default settings and
+# with those of the views' writing session.
+PROBE_DIR = $(BUILD)/writer_probe
+.PHONY: writer-probe
+writer-probe:
+	@for hook in 0 1; do mkdir -p $(PROBE_DIR)/hook_$$hook; \
+	  $(MAKE) --no-print-directory writer-probe-run PROBE_HOOK=$$hook || exit 1; \
+	  echo "writer probe, views' settings $$([ $$hook = 1 ] && echo on || echo off):"; \
+	  python3 flow/handoff/writer_probe/probe.py $(PROBE_DIR)/hook_$$hook | tee $(PROBE_DIR)/hook_$$hook/table.txt || exit 1; \
+	done
+
+writer-probe-run:
+	$(call timed,writer_probe_$(PROBE_HOOK),PROBE_DIR=$(PROBE_DIR)/hook_$(PROBE_HOOK) PROBE_HOOK=$(PROBE_HOOK) \
+	  LIB_FILES="$(call corner_libs,SS)" $(call run_layout,writer_probe_$(PROBE_HOOK),flow/handoff/writer_probe/probe.tcl))
+
 # Scan description
 # Checked against the trace that the scan shift simulation judged, which must be of this netlist,
 # and in shift order against the simulation's tracer.

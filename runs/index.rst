@@ -36,6 +36,8 @@ top_signoff_4          e3beb58  whole sign-off  +58.2      0       +10.9     n/a
 tile_model_check_1     08f7275  model check     n/a        n/a     n/a       n/a         n/a    n/a
 tile_release_1         ed2283d  release run     +41.7      0       +10.7     n/a         0      3,536 um2
 top_release_1          ed2283d  release run     +58.2      0       +10.9     n/a         0      5,645 um2
+model_writer_probe_1   baccd00  probe           n/a        n/a     n/a       n/a         n/a    n/a
+tile_model_check_2     baccd00  ECO, views      +16.5      0       +10.7     n/a         0      n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -51,3 +53,7 @@ changes that commit 6b23bac took in; the partial sign-off runs try1 and try2 on 
 ``runs/top_route_7.rst``. Run top_route_12 is the ECO'd layout of commit e3beb58 (the ECO of
 6b23bac left it unchanged; that of e3beb58 repaired the scan enable's tree). Run top_signoff_3 was
 stopped before its DRC check, once its electrical check had failed (``runs/top_signoff_3.rst``).
+
+Runs model_writer_probe_1 and tile_model_check_2 were made on the working tree over commit baccd00,
+with the changes that the next commit took in. The WNS and hold of tile_model_check_2 are the
+flow's own figures after the ECO, not sign-off's.

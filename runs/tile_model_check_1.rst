@@ -42,7 +42,7 @@ Without derates the arc, 394.0 ps, equals the path's 589.4 ps of data and 50.2 p
 clock arrival of 245.6 ps, about the latest in the tile's tree, where the endpoint's own is
 217.9 ps. The writer thus counts this setup arc from a later clock arrival than the endpoint
 flop's. The false path between registers removed only the model's minimum period; the writer
-warns that it leaves such exceptions out (LPN-0006). OpenSTA's writer, tried as a stand-in,
+warns that it leaves such exceptions out. OpenSTA's writer, tried as a stand-in,
 writes every arc without the derates (421.7 ps is the flat figure with no derate) and misses on
 1,182 of 1,754 figures at SS, its early clock-to-output up to 28 ps optimistic.
 
@@ -53,3 +53,12 @@ No well-founded change of the view session mends the arcs, and the model is the 
 miss stays listed (*BUCKIE-TXEQ integration notes*, Known limitations), and ``make handoff-check``
 fails on it. The neighbour paths run only between tiles inside the block; flat timing of the top,
 which reads the tiles' netlists, gives them +91.8 ps of setup at SS.
+
+Correction
+----------
+
+The diagnosis above is wrong. The 27.7 ps is not in the clock: with ideal clocks in the view
+session the arc is still 27.6 ps short. The writer counts each arc from its endpoint's own clock
+arrival and leaves out the adders' ``CON`` to ``SN`` arcs, on which these paths run; the hold misses
+come from the layout tool timing inputs of one signal as switching together. Both were shown on a
+small case (runs/model_writer_probe_1.rst) and mended (runs/tile_model_check_2.rst).

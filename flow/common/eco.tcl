@@ -89,6 +89,11 @@ foreach net [signal_nets $block] {
   dict set connections [$net getName] [members $net]
 }
 
+# Adders that the timing views would read short, where the level asks for it
+if {$::env(ADDER_SPLIT)} {
+  source flow/common/adder_split.tcl
+}
+
 # Repair, of the kinds that the level asks for, where there is something to mend
 # Each repair runs only on a miss, so that a layout that meets its limits comes through unchanged.
 # Hold repair in particular pads endpoints that already meet its margin.

@@ -19,6 +19,11 @@ if {[file exists $::env(BUILD)/$stage.spef]} {
 }
 report_clock_latency -digits 1 > $views/$::env(DESIGN_TOP)_$corner.latency.txt
 
+# The level's own settings of the writing session (tools/hooks)
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+  source $::env(VIEW_HOOK)
+}
+
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner -cell_name $::env(DESIGN_TOP) \
   $views/$::env(DESIGN_TOP)_$corner.lib
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off package of every level: layouts, abstracts, timing models, netlists and scan descriptions."""
+"""Hand-off package of every level: layouts, abstracts, timing models, netlists, parasitics, constraints
+and scan descriptions."""
 
 import argparse
 import hashlib
@@ -15,14 +16,23 @@ TOOL_COMMENT = {".lib": re.compile(r"^\s*/\*.*\*/\s*$"), ".lef": re.compile(r"^\
 KEPT = re.compile(r"/\* parasitics: ")
 
 
+MODES = ("func", "shift")
+
+
 def files_of(build, level, corners):
-    """(source, name in the package, text view) of one level."""
+    """(source, name in the package, text view) of one level.
+
+    The parasitics are the flow's one extraction of the routed layout, which the views and flat
+    timing read at every corner. The constraints are those of each mode that sign-off ran.
+    """
     views = os.path.join(build, level, "views")
     files = [(os.path.join(build, level, "final.gds"), f"{level}.gds", False),
              (os.path.join(build, level, "final.v"), f"{level}.v", False),
+             (os.path.join(build, level, "final.spef"), f"{level}.spef", False),
              (os.path.join(views, f"{level}.lef"), f"{level}.lef", True),
              (os.path.join(views, f"{level}.scan.txt"), f"{level}.scan.txt", True)]
     files += [(os.path.join(views, f"{level}_{corner}.lib"), f"{level}_{corner}.lib", True) for corner in corners]
+    files += [(os.path.join("constraints", f"{level}.{mode}.sdc"), f"{level}.{mode}.sdc", False) for mode in MODES]
     return files
 
 
@@ -60,7 +70,8 @@ def main():
         for source, _, _ in files_of(arguments.build, level, arguments.corners):
             if not os.path.exists(source):
                 problems.append(f"{source} is missing")
-            elif os.path.exists(netlist) and os.path.getmtime(source) < os.path.getmtime(netlist):
+            elif (not source.startswith("constraints") and os.path.exists(netlist)
+                  and os.path.getmtime(source) < os.path.getmtime(netlist)):
                 problems.append(f"{source} is older than {netlist}")
     if problems:
         for problem in problems:

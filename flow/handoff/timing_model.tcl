@@ -45,6 +45,11 @@ if {[file exists $parasitics]} {
 puts "parasitics: $source"
 report_clock_latency -digits 1 > $views/${top}_$corner.latency.txt
 
+# The level's own settings of the writing session (tools/hooks)
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+  source $::env(VIEW_HOOK)
+}
+
 set model $views/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $model.raw
 

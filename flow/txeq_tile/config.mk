@@ -27,3 +27,7 @@ SCAN_CHAINS := 8
 PRE_PLACE_TCL := flow/txeq_tile/columns.tcl
 POST_PLACE_TCL :=
 PLACE_DENSITY := 0.68
+
+# ECO
+# Adders on port paths are split where the timing views would read them short (flow/common/adder_split.tcl).
+ADDER_SPLIT := 1

@@ -1,0 +1,172 @@
+# Adders on port paths, split into gates that the timing views keep
+#
+# The layout tool's timing-model writer leaves out the arcs from one output of a cell to another,
+# and ASAP7's only such arcs are the full and half adders' CON to SN (runs/model_writer_probe_1.rst).
+# A port whose worst path runs through one of them gets a view that is short by that arc, up to
+# 29 ps at the slow corner in the tile (runs/tile_model_check_2.rst). Here each loaded scene is
+# timed twice, with those arcs and without; where a port's worst slack differs by more than
+# ADDER_SPLIT_MARGIN ps, the adders whose CON to SN arc lies on its worst path are replaced by
+# gates of the same flavour: SN by XOR2 and XNOR2, CON by MAJ and an inverter. The rounds go on
+# until no port differs, since a split can bring another adder onto a worst path.
+#
+# Sourced by the ECO stage after its snapshot of cells and nets, so that what changes here is
+# legalised and routed with the repair. Reads $block.
+
+set adder_margin [expr {[info exists ::env(ADDER_SPLIT_MARGIN)] ? $::env(ADDER_SPLIT_MARGIN) : 2.0}]
+set adder_rounds 6
+
+proc adder_cells {} {
+  get_cells -quiet -filter "ref_name =~ FAx1_ASAP7_75t_* || ref_name =~ HAxp5_ASAP7_75t_*" *
+}
+
+proc port_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+  }
+  return $slacks
+}
+
+# Adders whose CON to SN arc lies on the port's worst path of the given kind
+proc adders_on_path {port kind} {
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set found {}
+  foreach path [find_timing_paths $side $port -path_delay $kind] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string match */SN $name] && $previous eq "[string range $name 0 end-3]/CON"} {
+        lappend found [string range $name 0 end-3]
+      }
+      set previous $name
+    }
+  }
+  return $found
+}
+
+proc place_new {block db cell name location} {
+  set new [odb::dbInst_create $block [$db findMaster $cell] $name]
+  $new setLocation {*}$location
+  $new setPlacementStatus PLACED
+  return $new
+}
+
+proc split_adder {block name} {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_(\w+)$} $master all flavour
+  set db [ord::get_db]
+  set nets [dict create]
+  foreach pin {A B CI CON SN} {
+    set iterm [$inst findITerm $pin]
+    dict set nets $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  if {[string match HAxp5* $master]} {
+    # Half adder: CON = !(A & B), SN = !(A ^ B)
+    dict set nets CI NULL
+  }
+  set location [$inst getLocation]
+  set added {}
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  set half [expr {[dict get $nets CI] eq "NULL"}]
+  if {[dict get $nets SN] ne "NULL"} {
+    if {$half} {
+      set sum [place_new $block $db XNOR2x1_ASAP7_75t_$flavour ${name}_split_sn $location]
+      [$sum findITerm A] connect [dict get $nets A]
+      [$sum findITerm B] connect [dict get $nets B]
+      [$sum findITerm Y] connect [dict get $nets SN]
+      lappend added $sum
+    } else {
+      set partial [odb::dbNet_create $block ${name}_split_ab]
+      set first [place_new $block $db XOR2x1_ASAP7_75t_$flavour ${name}_split_ab $location]
+      [$first findITerm A] connect [dict get $nets A]
+      [$first findITerm B] connect [dict get $nets B]
+      [$first findITerm Y] connect $partial
+      set sum [place_new $block $db XNOR2x1_ASAP7_75t_$flavour ${name}_split_sn $location]
+      [$sum findITerm A] connect $partial
+      [$sum findITerm B] connect [dict get $nets CI]
+      [$sum findITerm Y] connect [dict get $nets SN]
+      lappend added $first $sum
+    }
+  }
+  if {[dict get $nets CON] ne "NULL"} {
+    if {$half} {
+      set carry [place_new $block $db NAND2x1_ASAP7_75t_$flavour ${name}_split_con $location]
+      [$carry findITerm A] connect [dict get $nets A]
+      [$carry findITerm B] connect [dict get $nets B]
+      [$carry findITerm Y] connect [dict get $nets CON]
+      lappend added $carry
+    } else {
+      set majority [odb::dbNet_create $block ${name}_split_maj]
+      set vote [place_new $block $db MAJx2_ASAP7_75t_$flavour ${name}_split_maj $location]
+      [$vote findITerm A] connect [dict get $nets A]
+      [$vote findITerm B] connect [dict get $nets B]
+      [$vote findITerm C] connect [dict get $nets CI]
+      [$vote findITerm Y] connect $majority
+      set carry [place_new $block $db INVx1_ASAP7_75t_$flavour ${name}_split_con $location]
+      [$carry findITerm A] connect $majority
+      [$carry findITerm Y] connect [dict get $nets CON]
+      lappend added $vote $carry
+    }
+  }
+  return [llength $added]
+}
+
+set ports [concat [all_inputs -no_clocks] [all_outputs]]
+set split_total 0
+set adder_log {}
+for {set round 1} {$round <= $adder_rounds} {incr round} {
+  set adders [adder_cells]
+  set with [port_slacks $ports]
+  set_disable_timing -from CON -to SN $adders
+  set without [port_slacks $ports]
+  unset_disable_timing -from CON -to SN $adders
+  set targets [dict create]
+  set differing 0
+  set worst 0.0
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach kind {max min} index {0 1} {
+      set a [lindex [dict get $with $name] $index]
+      set b [lindex [dict get $without $name] $index]
+      if {$a eq "" || $b eq "" || abs($a) > 1e20 || abs($b) > 1e20} {
+        continue
+      }
+      set gap [expr {abs($b - $a)}]
+      if {$gap > $adder_margin} {
+        incr differing
+        set worst [expr {max($worst, $gap)}]
+        foreach adder [adders_on_path $port $kind] {
+          dict set targets $adder 1
+        }
+      }
+    }
+  }
+  lappend adder_log [format "round %d: %d adders, %d port figures differ by over %.1f ps (worst %.1f ps), %d adders split" \
+    $round [llength $adders] $differing $adder_margin $worst [dict size $targets]]
+  puts [lindex $adder_log end]
+  if {$differing == 0} {
+    break
+  }
+  if {[dict size $targets] == 0} {
+    error "adder split: $differing port figures differ, but no worst path runs through CON to SN"
+  }
+  foreach adder [dict keys $targets] {
+    incr split_total
+    split_adder $block $adder
+  }
+  # The new nets have no parasitics until the ECO's route and extraction, so later rounds read
+  # them as ideal wires.
+}
+if {$differing != 0} {
+  error "adder split: port figures still differ after $adder_rounds rounds"
+}
+set report [open $::env(REPORTS)/adder_split.txt w]
+puts $report [join $adder_log \n]
+puts $report "adders split: $split_total"
+close $report
+global_connect
