@@ -3,6 +3,7 @@
 import argparse
 import collections
 import csv
+import json
 import os
 import re
 import sys
@@ -404,6 +405,16 @@ def heat_layers(canvas):
     return [canvas.layer(tint, tint, SOLID, 0) for tint in HEAT]
 
 
+def notch_of(layout):
+    """The placement blockage at the die's north-east corner: the top's notch, which lies outside the
+    L. None for a rectangular level."""
+    die = layout["die"]
+    for box in layout["blockages"]:
+        if abs(box.right - die.right) < 1e-3 and abs(box.top - die.top) < 1e-3:
+            return box
+    return None
+
+
 def congestion_picture(level, layout, macros, heat_map, report, path):
     canvas = Canvas(layout["die"], f"{level}: global route congestion")
     steps = 10
@@ -411,12 +422,26 @@ def congestion_picture(level, layout, macros, heat_map, report, path):
     layers = [canvas.layer(tint, tint, SOLID, 0) for tint in tints]
     with open(heat_map) as table:
         rows = list(csv.reader(table))[1:]
-    for x1, y1, x2, y2, value in rows:
-        shade = min(steps - 1, int(float(value) * steps / 100))
-        canvas.box(layers[shade], db.DBox(float(x1), float(y1), float(x2), float(y2)))
+    # Cells of the notch are outside the die: they are neither drawn nor counted.
+    notch = notch_of(layout)
+    inside = []
+    for row in rows:
+        box = db.DBox(*(float(value) for value in row[:4]))
+        if notch is not None and notch.contains(box.center()):
+            continue
+        inside.append(row)
+        shade = min(steps - 1, int(float(row[4]) * steps / 100))
+        canvas.box(layers[shade], box)
+    outside = len(rows) - len(inside)
+    rows = inside
     blockage_layer = canvas.layer("#ffffff", "#606060", HATCHED)
     for box in layout["blockages"]:
-        canvas.box(blockage_layer, box)
+        if box is not notch:
+            canvas.box(blockage_layer, box)
+    if notch is not None:
+        notch_layer = canvas.layer("#ffffff", "#a0a0a0", HATCHED)
+        canvas.box(notch_layer, notch)
+        canvas.text("notch: outside the die", notch.left + 0.05 * notch.width(), notch.center().y, "#404040")
     draw_macros(canvas, layout, macros, label=False)
 
     overflow = re.compile(r"congestion:(\d+)")
@@ -433,9 +458,22 @@ def congestion_picture(level, layout, macros, heat_map, report, path):
         canvas.box(overflow_layer, boxes[key].enlarged(canvas.pixel, canvas.pixel))
     canvas.outline()
 
-    values = numpy.array([float(row[4]) for row in rows])
-    canvas.legend(f"usage in % of capacity of {len(rows)} cells,")
-    canvas.legend("all routing layers, from a new global route")
+    # Cells over the macros and hardened blocks, whose own obstructions fill them, are counted apart,
+    # so that the shares describe where the level's own wires run.
+    blocks = [box for master, box in layout["cells"].values() if macros.get(master, {}).get("class") == "BLOCK"]
+    def over_block(row):
+        centre = db.DBox(*(float(value) for value in row[:4])).center()
+        return any(box.contains(centre) for box in blocks)
+    covered = [over_block(row) for row in rows]
+    values = numpy.array([float(row[4]) for row, over in zip(rows, covered) if not over])
+    canvas.legend("usage in % of capacity, all routing layers,")
+    canvas.legend("from a new global route")
+    canvas.legend(f"{len(rows)} cells inside the die:")
+    canvas.legend(f"  {sum(covered)} over macros and blocks, apart")
+    canvas.legend(f"  {len(values)} others, in the shares below")
+    if notch is not None:
+        canvas.legend(f"{outside} cells in the notch left out:", "#ffffff", "#a0a0a0", HATCHED)
+        canvas.legend("  outside the die, not counted")
     for step in reversed(range(steps)):
         share = numpy.count_nonzero((values >= step * 100 / steps) & (values < (step + 1) * 100 / steps)
                                     if step < steps - 1 else values >= step * 100 / steps)
@@ -501,13 +539,40 @@ def drop_picture(level, layout, macros, rail, supply, path_csv, path):
     return drops[worst], instance
 
 
-def markers_picture(level, layout, macros, sources, path):
+def read_signoff_drc_report(path):
+    """(judged rules, stock marker count, notes) of sign-off's drc check in its report.json.
+
+    A rule that sign-off judges and that has markers is an item rule/NAME of the check; markers of
+    every other rule lie in rules that stock blocks break too, which sign-off counts as
+    drc_stock_markers and does not judge."""
+    with open(path) as handle:
+        check = json.load(handle)["checks"]["drc"]
+    judged = {item["name"].split("/", 1)[1] for item in check.get("items", [])
+              if item["name"].startswith("rule/")}
+    stock = check.get("figures", {}).get("drc_stock_markers", {}).get("value")
+    return judged, stock, check.get("notes", [])
+
+
+def markers_picture(level, layout, macros, sources, drc_report, path):
     canvas = Canvas(layout["die"], f"{level}: router and DRC markers")
     draw_cells(canvas, layout, macros, fill="#ececec")
     draw_macros(canvas, layout, macros, label=False)
-    styles = {"sign-off DRC": ("#ff7f0e", SOLID, 2), "sign-off routing": ("#1f77b4", SOLID, 4),
-              "router": ("#d62728", HOLLOW, 7)}
-    for source in ("sign-off DRC", "sign-off routing", "router"):
+    styles = {"sign-off DRC, stock": ("#f2dcc0", SOLID, 2), "sign-off DRC, judged": ("#ff7f0e", SOLID, 5),
+              "sign-off routing": ("#1f77b4", SOLID, 4), "router": ("#d62728", HOLLOW, 7)}
+    problems = []
+    if "sign-off DRC" in sources:
+        markers = sources.pop("sign-off DRC")
+        judged_rules, stock_count, notes = drc_report
+        sources["sign-off DRC, stock"] = [m for m in markers if m[0] not in judged_rules]
+        sources["sign-off DRC, judged"] = [m for m in markers if m[0] in judged_rules]
+        if stock_count is None or stock_count != len(sources["sign-off DRC, stock"]):
+            problems.append(f"{len(sources['sign-off DRC, stock'])} markers outside the judged rules, "
+                            f"but sign-off counts {stock_count} stock markers")
+    else:
+        notes = []
+    # Stock markers first and pale, the judged ones and the routers' on top
+    order = ("sign-off DRC, stock", "sign-off DRC, judged", "sign-off routing", "router")
+    for source in order:
         if source not in sources:
             continue
         tint, hatch, pixels = styles[source]
@@ -518,12 +583,14 @@ def markers_picture(level, layout, macros, sources, path):
             grow_y = max(0.0, (least - box.height()) / 2)
             canvas.box(marker_layer, box.enlarged(grow_x, grow_y))
     canvas.outline()
-    for source in ("router", "sign-off routing", "sign-off DRC"):
+    labels = {"router": "router", "sign-off routing": "sign-off routing",
+              "sign-off DRC, judged": "sign-off DRC, judged", "sign-off DRC, stock": "sign-off DRC, stock, not judged"}
+    for source in ("router", "sign-off routing", "sign-off DRC, judged", "sign-off DRC, stock"):
         if source not in sources:
-            canvas.legend(f"{source}: no report")
+            canvas.legend(f"{labels[source]}: no report")
             continue
         tint, hatch, _ = styles[source]
-        canvas.legend(f"{source}: {len(sources[source])} markers", tint, tint, hatch)
+        canvas.legend(f"{labels[source]}: {len(sources[source])} markers", tint, tint, hatch)
         rules = collections.Counter(rule for rule, _, _ in sources[source])
         shown = rules.most_common(4)
         for rule, count in shown:
@@ -531,7 +598,14 @@ def markers_picture(level, layout, macros, sources, path):
         if len(rules) > len(shown):
             rest = sum(rules.values()) - sum(count for _, count in shown)
             canvas.legend(f"    {rest} in {len(rules) - len(shown)} other rules")
+    for note in notes:
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            canvas.legend(f"sign-off DRC ran on {match.group(1)} of {match.group(2)} windows")
+    for problem in problems:
+        canvas.legend(f"not classified: {problem}")
     canvas.save(path)
+    return problems
 
 
 LAYER_TINTS = {"M1": "#7f7f7f", "M2": "#1f77b4", "M3": "#2ca02c", "M4": "#d62728", "M5": "#9467bd",
@@ -623,9 +697,16 @@ def main():
     if need(routing):
         sources["sign-off routing"] = read_signoff_routing(routing)
     drc = os.path.join(arguments.signoff, "drc", "violations.txt")
-    if need(drc):
+    drc_report = ({}, None, [])
+    signoff_report = os.path.join(arguments.signoff, "report.json")
+    if need(drc) and need(signoff_report):
         sources["sign-off DRC"] = read_signoff_drc(drc)
-    markers_picture(arguments.level, final, macros, sources, os.path.join(arguments.out, "markers.png"))
+        drc_report = read_signoff_drc_report(signoff_report)
+    problems = markers_picture(arguments.level, final, macros, sources, drc_report,
+                               os.path.join(arguments.out, "markers.png"))
+    for problem in problems:
+        print(f"markers: {problem}")
+        missing.append("a classification of the sign-off DRC markers")
 
     clock_picture(arguments.level, final, macros, widths, os.path.join(arguments.out, "clock.png"))
 
