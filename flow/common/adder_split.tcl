@@ -9,6 +9,9 @@
 # gates of the same flavour: SN by XOR2 and XNOR2, CON by MAJ and an inverter. The rounds go on
 # until no port differs, since a split can bring another adder onto a worst path.
 #
+# New cells are NAME_split_xor, _sn, _vote and _con, and new nets NAME_split_ab and _maj: no cell
+# shares a name with a net, which a Verilog netlist does not allow.
+#
 # Sourced by the ECO stage after its snapshot of cells and nets, so that what changes here is
 # legalised and routed with the repair. Reads $block.
 
@@ -45,75 +48,50 @@ proc adders_on_path {port kind} {
   return $found
 }
 
-proc place_new {block db cell name location} {
-  set new [odb::dbInst_create $block [$db findMaster $cell] $name]
-  $new setLocation {*}$location
-  $new setPlacementStatus PLACED
-  return $new
+# A new gate at the adder's place, its pins on the given nets ({PIN NET ...})
+proc add_gate {block cell name location connections} {
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $gate setLocation {*}$location
+  $gate setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$gate findITerm $pin] connect $net
+  }
 }
 
 proc split_adder {block name} {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   regexp {_ASAP7_75t_(\w+)$} $master all flavour
-  set db [ord::get_db]
-  set nets [dict create]
   foreach pin {A B CI CON SN} {
     set iterm [$inst findITerm $pin]
-    dict set nets $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-  }
-  if {[string match HAxp5* $master]} {
-    # Half adder: CON = !(A & B), SN = !(A ^ B)
-    dict set nets CI NULL
+    set $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
   }
   set location [$inst getLocation]
-  set added {}
   foreach iterm [$inst getITerms] {
     $iterm disconnect
   }
   odb::dbInst_destroy $inst
-  set half [expr {[dict get $nets CI] eq "NULL"}]
-  if {[dict get $nets SN] ne "NULL"} {
-    if {$half} {
-      set sum [place_new $block $db XNOR2x1_ASAP7_75t_$flavour ${name}_split_sn $location]
-      [$sum findITerm A] connect [dict get $nets A]
-      [$sum findITerm B] connect [dict get $nets B]
-      [$sum findITerm Y] connect [dict get $nets SN]
-      lappend added $sum
-    } else {
-      set partial [odb::dbNet_create $block ${name}_split_ab]
-      set first [place_new $block $db XOR2x1_ASAP7_75t_$flavour ${name}_split_ab $location]
-      [$first findITerm A] connect [dict get $nets A]
-      [$first findITerm B] connect [dict get $nets B]
-      [$first findITerm Y] connect $partial
-      set sum [place_new $block $db XNOR2x1_ASAP7_75t_$flavour ${name}_split_sn $location]
-      [$sum findITerm A] connect $partial
-      [$sum findITerm B] connect [dict get $nets CI]
-      [$sum findITerm Y] connect [dict get $nets SN]
-      lappend added $first $sum
+  if {[string match HAxp5* $master]} {
+    # Half adder: SN = !(A ^ B), CON = !(A & B)
+    if {$SN ne "NULL"} {
+      add_gate $block XNOR2x1_ASAP7_75t_$flavour ${name}_split_sn $location [list A $A B $B Y $SN]
     }
-  }
-  if {[dict get $nets CON] ne "NULL"} {
-    if {$half} {
-      set carry [place_new $block $db NAND2x1_ASAP7_75t_$flavour ${name}_split_con $location]
-      [$carry findITerm A] connect [dict get $nets A]
-      [$carry findITerm B] connect [dict get $nets B]
-      [$carry findITerm Y] connect [dict get $nets CON]
-      lappend added $carry
-    } else {
-      set majority [odb::dbNet_create $block ${name}_split_maj]
-      set vote [place_new $block $db MAJx2_ASAP7_75t_$flavour ${name}_split_maj $location]
-      [$vote findITerm A] connect [dict get $nets A]
-      [$vote findITerm B] connect [dict get $nets B]
-      [$vote findITerm C] connect [dict get $nets CI]
-      [$vote findITerm Y] connect $majority
-      set carry [place_new $block $db INVx1_ASAP7_75t_$flavour ${name}_split_con $location]
-      [$carry findITerm A] connect $majority
-      [$carry findITerm Y] connect [dict get $nets CON]
-      lappend added $vote $carry
+    if {$CON ne "NULL"} {
+      add_gate $block NAND2x1_ASAP7_75t_$flavour ${name}_split_con $location [list A $A B $B Y $CON]
     }
+    return
   }
-  return [llength $added]
+  # Full adder: SN = !(A ^ B ^ CI), CON = !MAJ(A, B, CI)
+  if {$SN ne "NULL"} {
+    set partial [odb::dbNet_create $block ${name}_split_ab]
+    add_gate $block XOR2x1_ASAP7_75t_$flavour ${name}_split_xor $location [list A $A B $B Y $partial]
+    add_gate $block XNOR2x1_ASAP7_75t_$flavour ${name}_split_sn $location [list A $partial B $CI Y $SN]
+  }
+  if {$CON ne "NULL"} {
+    set majority [odb::dbNet_create $block ${name}_split_maj]
+    add_gate $block MAJx2_ASAP7_75t_$flavour ${name}_split_vote $location [list A $A B $B C $CI Y $majority]
+    add_gate $block INVx1_ASAP7_75t_$flavour ${name}_split_con $location [list A $majority Y $CON]
+  }
 }
 
 set ports [concat [all_inputs -no_clocks] [all_outputs]]

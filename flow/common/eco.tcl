@@ -151,6 +151,95 @@ foreach mode {func shift} value {0 1} {
 set_mode func
 dict set summary misses "electrical $misses, with scan_en free $scan_enable_misses, setup [sta::worst_slack -max], hold [sta::worst_slack -min]"
 
+# Slew misses on nets that the level holds (dont_touch, such as the top's feed), which the repair
+# above leaves alone: the net's driver takes the next stronger buffer of its flavour where the sites
+# beside it are free, keeping its left or its right edge. Only buffers are resized, and a miss that
+# no size mends stays in the reports.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc overlaps_other {block inst box} {
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set bbox [$other getBBox]
+    if {[$bbox xMin] < [lindex $box 2] && [$bbox xMax] > [lindex $box 0] &&
+        [$bbox yMin] < [lindex $box 3] && [$bbox yMax] > [lindex $box 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held_upsized {}
+foreach pin_name [slew_violators] {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver ""
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || (![$net isDoNotTouch] && ![$driver isDoNotTouch])} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> strength flavour]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set width [[$driver getMaster] getWidth]
+  set height [[$driver getMaster] getHeight]
+  # The smallest stronger size that fits and mends the miss; else the strongest that fits
+  set mended 0
+  set fitted ""
+  foreach size {8 10 12 12f 16f} {
+    set bigger [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+    if {$bigger eq "NULL" || [string trimright $size f] <= $strength} {
+      continue
+    }
+    set grown [expr {[$bigger getWidth] - $width}]
+    foreach left [list $x [expr {$x - $grown}]] {
+      if {![overlaps_other $block $driver [list $left $y [expr {$left + [$bigger getWidth]}] [expr {$y + $height}]]]} {
+        # The database refuses to resize a held cell: the hold is lifted for the swap only.
+        set held_cell [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        $driver swapMaster $bigger
+        $driver setDoNotTouch $held_cell
+        $driver setLocation $left $y
+        set fitted [$bigger getName]
+        set mended [expr {$pin_name ni [slew_violators]}]
+        break
+      }
+    }
+    if {$mended} {
+      break
+    }
+  }
+  if {$fitted eq ""} {
+    lappend held_upsized "[$driver getName] $master: no free sites for a stronger buffer, $pin_name stays over"
+  } else {
+    lappend held_upsized "[$driver getName] $master to $fitted for $pin_name[expr {$mended ? "" : ", still over"}]"
+  }
+}
+foreach line $held_upsized {
+  puts "held net: $line"
+}
+dict set summary held [expr {[llength $held_upsized] ? [join $held_upsized "; "] : "none"}]
+
 if {"setup" in $::env(ECO_REPAIRS) && [sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 5
 }
@@ -288,6 +377,7 @@ puts $report "repairs: $::env(ECO_REPAIRS)"
 puts $report "misses before: [dict get $summary misses]"
 puts $report "parasitics for the repair: [dict get $summary parasitics]"
 puts $report "parasitics after: [dict get $summary end_parasitics]"
+puts $report "slew misses on held nets: [dict get $summary held]"
 puts $report "cells: [dict get $summary cells]"
 puts $report "nets: [dict get $summary nets]"
 puts $report "router markers: [dict get $summary markers]"
