@@ -10,7 +10,9 @@ R3-4 were found later, in the RTL and in layout, and each of them changed the
 design as well. Rows R4-1 to R4-9 come from the whole sign-off runs and the
 second series of top layouts, and rows L2-1 to L2-10 from a review of what
 those runs left, worked in the third series of top layouts
-(``runs/top_route_7.rst``). R4-6 to R4-8 were closed by L2-2 to L2-5.
+(``runs/top_route_7.rst``). R4-6 to R4-8 were closed by L2-2 to L2-5. Rows
+L3-1 to L3-6 come from a review of release 1.0 and were worked for release
+1.1 (``runs/release_1_1.rst``).
 
 The last column names what covers the row. A testbench run is named by its
 ``+test`` argument (for example ``test=reload``). A flow step is named by
@@ -391,3 +393,58 @@ level and stage, with its result where it has run.
      - ``make pictures``: placement with fences and macros, congestion,
        drop of each rail, markers and clock nets, for each level.
      - ``doc/images/``.
+   * - L3-1
+     - The tile's timing model was up to 29.0 ps optimistic on the setup of
+       ``nbr_west_in[5]`` at SS (433.0 ps against 462.1 flat), and the model
+       check failed on 22, 21 and 11 of 1,754 figures at SS, TT and FF.
+     - serious
+     - The cause was measured on a small netlist: the layout tool's model
+       writer leaves out the adders' ``CON`` to ``SN`` arcs, and by default
+       times inputs of one signal as switching together. The views are
+       written with such inputs timed one by one, and the tile's ECO splits
+       the 95 adders whose ``CON`` to ``SN`` arc lies on a port's worst path.
+       Bounding the tree's skew was not tried: the writer counts each arc
+       from its endpoint's own clock arrival.
+     - ``make LEVEL=txeq_tile writer-probe`` (runs model_writer_probe_1);
+       the model check passes at SS, TT and FF, worst 3.8 ps optimistic
+       (runs tile_model_check_2, release_1_1).
+   * - L3-2
+     - ``make signoff`` failed on the tile's model check while
+       ``signoff/pending`` was empty.
+     - moderate
+     - The miss stood in ``signoff/pending`` under ``model_check`` from
+       commit ``f4fb389`` and left it in ``a2b8762``, which mends it.
+     - ``git log signoff/pending``.
+   * - L3-3
+     - The package had no SPEF and no SDC.
+     - moderate
+     - ``make handoff`` packs each level's SPEF (the flow's one extraction,
+       which views, model check and flat timing read at every corner) and
+       the SDC of both modes, each in the manifest with its SHA-256, each
+       described in ``doc/handoff.rst``.
+     - ``doc/handoff_manifest.txt`` of release 1.1.
+   * - L3-4
+     - The markers picture drew 117,719 sign-off DRC markers of rules that
+       sign-off does not judge in one colour, as if DRC had failed.
+     - minor
+     - Stock markers are drawn pale with their count and "stock, not
+       judged", judged ones (items ``rule/NAME``) on top; the legend gives the
+       windows the deck ran on. The picture fails when the stock markers do
+       not add up to sign-off's ``drc_stock_markers``.
+     - ``doc/images/*markers.png`` of release 1.1.
+   * - L3-5
+     - Sign-off's DRC had seen 207 of the top's 1,035 windows and 36 of the
+       tile's 66.
+     - moderate
+     - More draws (``--seed``) on the release layouts, each in a folder of
+       its own, and ``scripts/drc_windows.py`` to count the windows that the
+       draws covered together.
+     - ``runs/release_1_1.rst``, DRC coverage.
+   * - L3-6
+     - The congestion legend counted the notch's blocked cells: 246,865 of
+       301,864 cells at 90 to 100%.
+     - minor
+     - The notch is drawn as outside the die and its cells are left out;
+       cells over macros and tiles are counted apart. At the top 46,212
+       cells remain, 6,038 of them at 90 to 100%.
+     - ``doc/images/txeq_congestion.png`` of release 1.1.

@@ -68,7 +68,9 @@ Timing models
 
 Each model is written at one corner in a session of its own, from the functional constraints
 without their ``set_driving_cell`` lines. A driving cell on ``clk`` would otherwise be counted into
-every arc (about 25 ps). The models carry the clock tree's insertion delay.
+every arc (about 25 ps). The inputs of a gate that carry one signal are timed one by one, as
+OpenSTA and sign-off time them (``tools/hooks/views.tcl``). The models carry the clock tree's
+insertion delay.
 
 The tile's models come from the flow (``make LEVEL=txeq_tile views``), with the tile's own
 extracted parasitics. The top's come from ``make LEVEL=txeq handoff-views``, which reads the tiles
@@ -155,15 +157,24 @@ whichever is larger, since that error would reach silicon. It may be pessimistic
 because that error only costs margin at the level above. The comparison of every port is written
 to ``model_check/compare_CORNER.txt``.
 
-The top's models pass at all three corners. The tile's fail: at SS, 22 figures miss, all on the
-neighbour inputs, where setup is up to 29 ps optimistic. The layout tool's model writer counts
-these setup arcs from a clock arrival near the latest in the tile's tree rather than from the
-endpoint flop's own, and the inputs' long paths inside the tile (about 600 ps at SS) put the
-error over the tolerance. Unsetting the derates, a false path between registers and OpenSTA's
-own writer were tried in the view session and none mends it (run ``tile_model_check_1``). Some
-hold figures on ``nbr_west_in`` are up to 23.5 ps pessimistic. These inputs have about
-280 ps of slack at SS in the top, and flat timing of the top, which reads the tiles' netlists,
-checks them. The miss is listed, not mended, and ``make handoff-check`` fails on it.
+Both levels' models pass at all three corners. The tile's worst figure is 3.8 ps optimistic, on
+the setup of ``nbr_east_in[37]`` at SS (run ``tile_model_check_2``). Two rules of the layout
+tool's model writer stood in the way until then, and both were shown on a small netlist
+(``make LEVEL=txeq_tile writer-probe``, run ``model_writer_probe_1``):
+
+* The writer leaves out arcs from one output of a cell to another. In ASAP7 these are the
+  adders' ``CON`` to ``SN`` arcs (``FAx1``, ``HAxp5``), on which the tile's neighbour inputs run, so their
+  setup arcs were up to 29 ps short. The tile's ECO stage now splits the 95 adders whose ``CON``
+  to ``SN`` arc lies on a port's worst path into gates of the same flavour
+  (``flow/common/adder_split.tcl``); every other adder stays.
+* By default the layout tool times the inputs of a gate that carry one signal as switching
+  together, which shortens their early delays; OpenSTA, which this check uses and on which sign-off's openroad sessions run, times
+  them one by one. The views of both levels are now written with the inputs timed one by one
+  (a setting in ``tools/hooks/views.tcl``), which took away the hold arcs up to 23.5 ps
+  pessimistic.
+
+The writer counts each setup arc from the clock arrival at the register that the path ends on,
+as it should; the tile's clock skew plays no part.
 
 
 Making the package

@@ -558,13 +558,16 @@ the manifest gives their sums.
 Known limitations
 =================
 
-Runs tile_signoff_3 and top_signoff_4 pass every check that applies, at commit
-``e3beb58``, and the release runs tile_release_1 and top_release_1 pass them again
-at commit ``ed2283d``, release 1.0, on a build from a clean checkout with the same
-layouts (``runs/release_1.rst``). An earlier whole run of the top (top_signoff_3, at commit
-``9afee09``) failed electrical at SS on 84 pins of the ``scan_en`` tree, which
-the flow's constraints hide by case analysis; the flow's ECO stage now repairs
-that tree with the port free (``runs/top_signoff_3.rst``).
+Release 1.1 (``runs/release_1_1.rst``) was built from a clean checkout of
+commit ``5e6e4be``: the whole record runs tile_signoff_4 and top_signoff_5
+pass every check that applies (the ``--release`` runs were not yet made), and so do the project's own checks of the hand-off, the tile's model
+check included. Release 1.0 (commit ``ed2283d``, ``runs/release_1.rst``) had
+left that check failing on the tile's neighbour inputs; it was mended by the
+views' session settings and the tile's adder split (runs model_writer_probe_1
+and tile_model_check_2). An earlier whole run of the top (top_signoff_3, at
+commit ``9afee09``) failed electrical at SS on 84 pins of the ``scan_en``
+tree, which the flow's constraints hide by case analysis; the flow's ECO stage
+now repairs that tree with the port free (``runs/top_signoff_3.rst``).
 
 The known limitations are listed below.
 
@@ -574,22 +577,6 @@ The known limitations are listed below.
 
    * - Item
      - Figure and effect
-   * - tile timing model, neighbour inputs
-     - The model is up to 29.0 ps optimistic on the setup of ``nbr_*_in``
-       against flat timing (``nbr_west_in[5]`` at SS, 462.1 ps flat against
-       433.0 ps in the model), where the model check allows 5 ps or 3%. The
-       check misses on 22 port figures at SS, 21 at TT and 11 at FF, most
-       of them setup. It also finds ``nbr_west_in`` up to 23.5 ps
-       pessimistic on hold, against 10 ps or 5%, which costs only margin.
-       The layout tool's model writer counts these setup arcs from a clock
-       arrival near the latest in the tile's tree rather than from the
-       endpoint flop's own; changes of the view session and OpenSTA's own
-       writer were tried and none mends it (run ``tile_model_check_1``). Every arc of the other ports is within its tolerance
-       (``build/txeq_tile/model_check/compare_*.txt``). The neighbour paths
-       run only between tiles inside the block. The top's sign-off times the
-       tiles by their models, while flat timing reads their netlists and
-       gives the neighbour paths +91.8 ps of setup slack at SS
-       (``build/txeq/reports/flat_SS_func.summary.txt``).
    * - SRAMs and register file
      - ``fakeram_256x128`` and ``fakeregfile_128x64`` have only a typical
        timing view. Their delays carry twice the usual derate (0.90 early
@@ -606,7 +593,10 @@ The known limitations are listed below.
        removes keeps a write cycle's read output out of the register, and
        it is covered only by review.
    * - DRC and LVS coverage
-     - The DRC deck ran on 207 of the top's 1,035 windows and 36 of the
-       tile's 66, and the kit has no LVS deck, so LVS traces the metal to
-       the cells' pins without extracting devices. The SRAMs and register
-       file enter both as their LEF pins.
+     - Each sign-off run draws 207 of the top's 1,035 windows and 36 of the
+       tile's 66 for its DRC deck. On the release 1.1 layouts, seven draws
+       covered all 66 of the tile's windows and three draws at least 269 of the
+       top's, all passing (``runs/release_1_1.rst``); the rest of the top's windows were not drawn. The kit has no
+       LVS deck, so LVS traces the metal to the cells' pins without
+       extracting devices. The SRAMs and register file enter both as their
+       LEF pins.

@@ -990,30 +990,25 @@ The L covers 66,206 um2.
 Sign-off status
 ===============
 
-Release 1.0 is commit ``ed2283d``, with the RTL frozen at commit ``4fe58fe``
-(RTL freeze, above). A clean checkout of it with an empty build folder was
-built and signed off by ``make signoff SIGNOFF_ARGS=--release``: the release
-runs of both levels end ``SIGNOFF PASS`` (runs tile_release_1, 29 checks, and
-top_release_1, 31 checks), with every figure below unchanged. Both levels had
-first ended their whole sign-off runs ``SIGNOFF PASS`` at commit
-``e3beb58``. The tile's whole run passes
-all 28 checks that apply, with setup slack of +41.7 ps at SS, hold slack of
-+10.7 ps at FF, 20.7 mW on the tile bench's workload and an IR drop of 0.21%
-(run tile_signoff_3). The top's whole run passes all 30 checks that apply,
-reading that tile's GDS, LEF and views, with setup slack of +58.2 ps at SS,
-hold slack of +10.9 ps at FF, no pin over a slew or load limit, a clean route,
-LVS and DRC (on the deck's 207 windows), 239.1 mW and a static drop of 1.58%
-on VDD and 1.87% on VSS (run top_signoff_4). The layout changes that closed
-the top are in ``runs/top_route_7.rst`` and rows L2-1 to L2-10 of *BUCKIE-TXEQ
-design review*.
+Release 1.1 is the build of commit ``5e6e4be``, with the RTL frozen at commit
+``4fe58fe`` (RTL freeze, above). A clean checkout with an empty build folder was
+built by ``make signoff SIGNOFF_ARGS=--record``, which passed every step, and
+the whole runs of both levels end ``SIGNOFF PASS`` (runs tile_signoff_4, 28
+checks, and top_signoff_5, 30 checks; ``runs/release_1_1.rst``). The
+``--release`` runs were not yet made. The tile passes with setup slack of
++41.7 ps at SS, hold slack of +10.7 ps at FF, 20.9 mW on the tile bench's
+workload and an IR drop of 0.21%. The top passes, reading that tile's GDS, LEF
+and views, with setup slack of +37.6 ps at SS, hold slack of +10.0 ps at
+FF, no pin over a slew or load limit, a clean route, LVS and DRC, 241.3 mW
+and a static drop of 1.88% on the worse rail. Release 1.0 (commit ``ed2283d``) is
+superseded. The layout changes that closed the top are in
+``runs/top_route_7.rst`` and rows L2-1 to L2-10 of *BUCKIE-TXEQ design
+review*; those of release 1.1 in rows L3-1 to L3-6.
 
 Flat timing of the top with the tiles' netlists and the flow's own
-parasitics meets requirement 6: +36.0 ps of setup at SS, +10.7 ps of hold at
-FF in both modes, +36.5 ps on F3 to T1 and +91.8 / +107.5 ps on the neighbour
-paths. The project's model check fails on the tile's timing model, which is
-up to 29 ps optimistic on its neighbour inputs' setup; that stays a listed
-miss (*BUCKIE-TXEQ integration notes*, Known limitations), and until it is
-mended the design is not called signed off for hand-off. The layout tool's
-model writer counts those setup arcs from a later clock arrival than the
-endpoint flop's; OpenSTA's own model writer, tried as a stand-in on the tile
-at SS, missed on 1,182 of 1,754 figures against 22 (run tile_model_check_1).
+parasitics meets requirement 6: +34.1 ps of setup at SS, +10.7 ps of hold at
+FF in func and +9.0 ps in shift, +22.4 ps on F3 to T1 and +95.9 / +108.3 ps on
+the neighbour paths. The project's model checks pass on both levels' timing
+views at SS, TT and FF; the tile's worst figure is 3.8 ps optimistic, within
+the tolerance of 5 ps or 3% (runs model_writer_probe_1 and
+tile_model_check_2).

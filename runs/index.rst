@@ -38,6 +38,8 @@ tile_release_1         ed2283d  release run     +41.7      0       +10.7     n/a
 top_release_1          ed2283d  release run     +58.2      0       +10.9     n/a         0      5,645 um2
 model_writer_probe_1   baccd00  probe           n/a        n/a     n/a       n/a         n/a    n/a
 tile_model_check_2     baccd00  ECO, views      +16.5      0       +10.7     n/a         0      n/a
+tile_signoff_4         5e6e4be  whole sign-off  +41.7      0       +10.7     n/a         0      3,566 um2
+top_signoff_5          5e6e4be  whole sign-off  +37.6      0       +10.0     n/a         0      5,852 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the

@@ -2,28 +2,28 @@ name,figure,value
 txeq,bench_max_latency_cycles,7
 txeq,bench_report_interval_cycles,36
 txeq,bench_symbols_per_cycle,640
-txeq,cell_area_um2,5644.69
+txeq,cell_area_um2,5852.37
 txeq,core_area_um2,97105.5
 txeq,die_area_um2,98298.6
 txeq,excepted_endpoints,0
 txeq,exceptions,2
-txeq,hold_slack_ns,0.01088
+txeq,hold_slack_ns,0.009967
 txeq,period_ns,0.941
-txeq,power_mw,239.116
-txeq,setup_slack_ns,0.058248
-txeq,synth_cells,16643
+txeq,power_mw,241.34
+txeq,setup_slack_ns,0.037588
+txeq,synth_cells,16631
 txeq,timed_endpoints,37456
-txeq,wire_length_um,802930
+txeq,wire_length_um,804401
 txeq_tile,bench_cycles,6056
-txeq_tile,cell_area_um2,3535.55
+txeq_tile,cell_area_um2,3566.02
 txeq_tile,core_area_um2,5615.34
 txeq_tile,die_area_um2,5643.92
 txeq_tile,excepted_endpoints,0
 txeq_tile,exceptions,2
 txeq_tile,hold_slack_ns,0.010714
 txeq_tile,period_ns,0.941
-txeq_tile,power_mw,20.724
-txeq_tile,setup_slack_ns,0.041671
+txeq_tile,power_mw,20.8987
+txeq_tile,setup_slack_ns,0.041707
 txeq_tile,synth_cells,21793
 txeq_tile,timed_endpoints,12156
-txeq_tile,wire_length_um,223526
+txeq_tile,wire_length_um,224039
