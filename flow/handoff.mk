@@ -1,7 +1,7 @@
 # Hand-off to the level above and to test
 
 .PHONY: handoff handoff-check handoff-views abstract-check abstract-check-bad model-check model-check-bad \
-  scan-description scan-description-bad gds-check gds-check-bad
+  scan-description scan-description-bad gds-check gds-check-bad drc-draws drc-windows drc-windows-bad
 
 HANDOFF_LEVELS := txeq_tile txeq
 HANDOFF_DIR ?= build/handoff
@@ -174,3 +174,27 @@ handoff-check:
 handoff:
 	python3 flow/handoff/package.py --build $(HANDOFF_BUILD) --levels $(HANDOFF_LEVELS) --corners $(VIEW_CORNERS) \
 	  --output $(HANDOFF_DIR) --manifest $(HANDOFF_MANIFEST) --target handoff
+
+# Further draws of sign-off's DRC windows on the routed layout, each seed in a folder of its own,
+# and the windows that the whole run's draw and these cover together. The seeds run one after
+# another: each draw's deck already runs its windows side by side.
+DRC_SEEDS ?= 2 3
+DRC_DRAWS = $(BUILD)/drc_draws
+drc-draws: $(BUILD)/final.gds
+	@mkdir -p $(DRC_DRAWS)
+	$(foreach seed,$(DRC_SEEDS),signoff run signoff/$(LEVEL).toml --only drc --seed $(seed) \
+	  --out $(DRC_DRAWS)/seed_$(seed) > $(DRC_DRAWS)/seed_$(seed).log 2>&1 || \
+	  { tail -20 $(DRC_DRAWS)/seed_$(seed).log; exit 1; };)
+	$(MAKE) --no-print-directory drc-windows
+
+drc-windows:
+	@mkdir -p $(REPORTS)
+	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) $(wildcard $(SIGNOFF_DIR)) \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
+	  cat $(REPORTS)/drc_windows.txt; exit $$status
+
+# Planted fault: a clip that holds two windows' shapes alike. It must fail.
+drc-windows-bad:
+	@mkdir -p $(PLANT_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py --plant $(PLANT_DIR)/drc_windows
+	$(PYTHON_EXE) scripts/drc_windows.py $(PLANT_DIR)/drc_windows
