@@ -189,7 +189,7 @@ drc-draws: $(BUILD)/final.gds
 
 drc-windows:
 	@mkdir -p $(REPORTS)
-	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) $(wildcard $(SIGNOFF_DIR)) \
+	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --def $(BUILD)/final.def $(wildcard $(SIGNOFF_DIR)) \
 	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
 	  cat $(REPORTS)/drc_windows.txt; exit $$status
 
