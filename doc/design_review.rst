@@ -437,9 +437,17 @@ level and stage, with its result where it has run.
        tile's 66.
      - moderate
      - More draws (``--seed``) on the release layouts, each in a folder of
-       its own, and ``scripts/drc_windows.py`` to count the windows that the
-       draws covered together.
-     - ``runs/release_1_1.rst``, DRC coverage.
+       its own (``make LEVEL=... drc-draws``), and ``scripts/drc_windows.py``
+       to count the windows that the draws covered together. The script
+       first placed a clip by the area that all its layers share, which
+       missed 37 to 45 clips of each top draw, those over the SRAMs and
+       along the notch; it now places each by the window that its shapes
+       touch, counts only the 725 windows of the top's L, and fails on a
+       planted clip that no window can claim (``drc-windows-bad``, in CI).
+       Tile: 7 draws, 66 of 66 windows. Top: 14 draws, 562 of
+       725; all draws pass.
+     - ``runs/release_1_1.rst``, DRC coverage; 163 of the top's windows
+       stay undrawn.
    * - L3-6
      - The congestion legend counted the notch's blocked cells: 246,865 of
        301,864 cells at 90 to 100%.

@@ -558,10 +558,11 @@ the manifest gives their sums.
 Known limitations
 =================
 
-Release 1.1 (``runs/release_1_1.rst``) was built from a clean checkout of
-commit ``5e6e4be``: the whole record runs tile_signoff_4 and top_signoff_5
-pass every check that applies (the ``--release`` runs were not yet made), and so do the project's own checks of the hand-off, the tile's model
-check included. Release 1.0 (commit ``ed2283d``, ``runs/release_1.rst``) had
+Release 1.1 (``runs/release_1_1.rst``) is commit ``621958f``, built from a
+clean checkout: the release runs tile_release_3 and top_release_3 pass every
+check that applies, with the figures of the record runs tile_signoff_4 and
+top_signoff_5, and so do the project's own checks of the hand-off, the tile's
+model check included. Release 1.0 (commit ``ed2283d``, ``runs/release_1.rst``) had
 left that check failing on the tile's neighbour inputs; it was mended by the
 views' session settings and the tile's adder split (runs model_writer_probe_1
 and tile_model_check_2). An earlier whole run of the top (top_signoff_3, at
@@ -594,9 +595,14 @@ The known limitations are listed below.
        it is covered only by review.
    * - DRC and LVS coverage
      - Each sign-off run draws 207 of the top's 1,035 windows and 36 of the
-       tile's 66 for its DRC deck. On the release 1.1 layouts, seven draws
-       covered all 66 of the tile's windows and three draws at least 269 of the
-       top's, all passing (``runs/release_1_1.rst``); the rest of the top's windows were not drawn. The kit has no
+       tile's 66 for its DRC deck (the top's draws hold about 110 windows in
+       common). On the release 1.1 layouts, seven draws covered all 66 of the
+       tile's windows and 14 draws 562 of the 725 windows of the
+       top's L (the notch holds the other 310), all passing
+       (``runs/release_1_1.rst``); 163 of the top's windows were drawn by
+       none. The SRAMs' and register file's layout cells are empty, so a window
+       over them may hold nothing drawn of its own; its clip then holds one
+       cell at most and counts for no window. The kit has no
        LVS deck, so LVS traces the metal to the cells' pins without
        extracting devices. The SRAMs and register file enter both as their
        LEF pins.

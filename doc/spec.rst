@@ -990,12 +990,14 @@ The L covers 66,206 um2.
 Sign-off status
 ===============
 
-Release 1.1 is the build of commit ``5e6e4be``, with the RTL frozen at commit
-``4fe58fe`` (RTL freeze, above). A clean checkout with an empty build folder was
-built by ``make signoff SIGNOFF_ARGS=--record``, which passed every step, and
-the whole runs of both levels end ``SIGNOFF PASS`` (runs tile_signoff_4, 28
-checks, and top_signoff_5, 30 checks; ``runs/release_1_1.rst``). The
-``--release`` runs were not yet made. The tile passes with setup slack of
+Release 1.1 is commit ``621958f``, with the RTL frozen at commit ``4fe58fe``
+(RTL freeze, above); its build inputs are those of commit ``5e6e4be``, whose
+clean build wrote the record. A clean checkout of ``621958f`` with an empty
+build folder was built by ``make signoff SIGNOFF_ARGS=--release``, which passed
+every step, and the release runs of both levels end ``SIGNOFF PASS`` (runs
+tile_release_3, 29 checks, and top_release_3, 31 checks;
+``runs/release_1_1.rst``), with the figures of the record runs tile_signoff_4
+and top_signoff_5. The tile passes with setup slack of
 +41.7 ps at SS, hold slack of +10.7 ps at FF, 20.9 mW on the tile bench's
 workload and an IR drop of 0.21%. The top passes, reading that tile's GDS, LEF
 and views, with setup slack of +37.6 ps at SS, hold slack of +10.0 ps at

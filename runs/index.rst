@@ -40,6 +40,12 @@ model_writer_probe_1   baccd00  probe           n/a        n/a     n/a       n/a
 tile_model_check_2     baccd00  ECO, views      +16.5      0       +10.7     n/a         0      n/a
 tile_signoff_4         5e6e4be  whole sign-off  +41.7      0       +10.7     n/a         0      3,566 um2
 top_signoff_5          5e6e4be  whole sign-off  +37.6      0       +10.0     n/a         0      5,852 um2
+tile_release_2         621958f  release run     +41.7      0       +10.7     n/a         0      3,566 um2
+top_release_2          621958f  release run     +37.6      0       +10.0     n/a         0      5,852 um2
+tile_release_3         621958f  release run     +41.7      0       +10.7     n/a         0      3,566 um2
+top_release_3          621958f  release run     +37.6      0       +10.0     n/a         0      5,852 um2
+tile_drc_draws_1       621958f  DRC, 6 seeds    n/a        n/a     n/a       n/a         0      n/a
+top_drc_draws_1        621958f  DRC, 13 seeds   n/a        n/a     n/a       n/a         0      n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -59,3 +65,7 @@ stopped before its DRC check, once its electrical check had failed (``runs/top_s
 Runs model_writer_probe_1 and tile_model_check_2 were made on the working tree over commit baccd00,
 with the changes that the next commit took in. The WNS and hold of tile_model_check_2 are the
 flow's own figures after the ECO, not sign-off's.
+
+Runs tile_release_2 to top_release_3 and the DRC draws were made on the release build of commit
+621958f (``runs/release_1_1.rst``); the draws' window tally is from ``scripts/drc_windows.py`` of
+the commit that records them.

@@ -1,15 +1,25 @@
 release_1_1: release 1.1 from a clean checkout
 ===============================================
 
-Commit ``5e6e4be``, cloned into an empty folder with ``build/`` linked to an empty folder, and
-``make signoff SIGNOFF_ARGS=--record`` run there (4 threads). It rebuilt both levels from the
-committed files, wrote the views, ran the floorplan and final checks, flat timing, the scan shift
-and reset simulations, the scan descriptions, the hand-off checks and package, the seven planted
-faults on the routed layouts, both whole sign-off runs with ``--record`` (runs tile_signoff_4 and
-top_signoff_5), and the pictures, and ended without an error. The record that it wrote
-(``runs/signoff.csv``) and the package's manifest were committed after it, with no build input
-changed. The ``--release`` runs (tile_release_2, top_release_2) were not run: the session's
-time ran out first.
+Release 1.1 was built twice from clean checkouts, each cloned into an empty folder with
+``build/`` linked to an empty folder (4 threads):
+
+* Record build, commit ``5e6e4be``: ``make signoff SIGNOFF_ARGS=--record``. It rebuilt both
+  levels from the committed files, wrote the views, ran the floorplan and final checks, flat
+  timing, the scan shift and reset simulations, the scan descriptions, the hand-off checks and
+  package, the seven planted faults on the routed layouts, both whole sign-off runs with
+  ``--record`` (runs tile_signoff_4 and top_signoff_5), and the pictures, and ended without an
+  error. The record that it wrote (``runs/signoff.csv``) and the package's manifest were
+  committed as ``621958f``, with no build input changed.
+* Release build, commit ``621958f``: ``make signoff SIGNOFF_ARGS=--release`` ran the same steps
+  with both whole runs under the release bars (runs tile_release_2 and top_release_2), in 63.5
+  minutes, and ended without an error. Both GDS files came out with the same SHA-256 as in the
+  record build (tile ``fcd356d8...``, top ``970781a0...``), and so did every file of the
+  package: the manifest that it wrote differed from the committed one only in its commit line.
+  The clone had no copy of the locked limits beside it, so the lock check of these two runs was
+  not applicable. With the locked limits copied beside the clone, each level's ``--release`` run
+  was then made again, one at a time, on the same build (runs tile_release_3 and top_release_3),
+  and the lock check passed in both.
 
 An earlier clean build of commit ``0516aea`` had failed: the tile's split adders gave cells the
 names of their new nets, so every sign-off check that reads the tile's routed netlist stopped,
@@ -27,7 +37,12 @@ recording run)::
     setup_slack_ns=0.041707 hold_slack_ns=0.010714 timed_endpoints=12156 exceptions=2
   ir: 0.205% (0.75% at most); drc: 0 violations, 14,859 stock markers, 36 of 66 windows
 
-Release run tile_release_2: not run.
+Release runs on the release build, the figures the same as the record's::
+
+  tile_release_2 (in make signoff): SIGNOFF PASS txeq_tile: 28 passed; not applicable: lock,
+    frozen, macros, antenna, levels, faults
+  tile_release_3 (alone, locked limits beside the clone): SIGNOFF PASS txeq_tile: 29 passed;
+    not applicable: frozen, macros, antenna, levels, faults; record 15 of 15 items passed
 
 Sign-off, top
 -------------
@@ -41,7 +56,12 @@ Record run top_signoff_5, reading the tile just built::
   ir: 1.88% worst rail (2.25% at most); drc: 0 violations, 117,929 stock markers, 207 windows
   SIGNOFF PASS txeq: 30 passed; not applicable: frozen, antenna, faults, record
 
-Release run top_release_2: not run.
+Release runs on the release build, the figures the same as the record's::
+
+  top_release_2 (in make signoff): SIGNOFF PASS txeq: 30 passed; not applicable: lock, frozen,
+    antenna, faults
+  top_release_3 (alone, locked limits beside the clone): SIGNOFF PASS txeq: 31 passed; not
+    applicable: frozen, antenna, faults
 
 Figures before and after
 ------------------------
@@ -78,7 +98,8 @@ Flat timing on the flow's own parasitics (``build/txeq/reports/flat_*.summary.tx
 Model checks
 ------------
 
-Tolerance 5 ps or 3% optimistic, 10 ps or 5% pessimistic (``build/LEVEL/model_check/compare_*.txt``)::
+Tolerance 5 ps or 3% optimistic, 10 ps or 5% pessimistic (``build/LEVEL/model_check/compare_*.txt``);
+the release build gave the same figures, but for the top's worst port at FF, where ports tie::
 
   PASS txeq_tile SS: 1754 of 1754 port figures   worst optimistic setup nbr_east_in[37] -3.8 ps
   PASS txeq_tile TT: 1754 of 1754 port figures   worst optimistic setup nbr_east_in[37] -2.8 ps
@@ -86,6 +107,7 @@ Tolerance 5 ps or 3% optimistic, 10 ps or 5% pessimistic (``build/LEVEL/model_ch
   PASS txeq SS: 10884 of 10884 port figures      worst optimistic setup scan_in[54] -0.4 ps
   PASS txeq TT: 10884 of 10884 port figures      worst optimistic setup scan_in[56] -0.2 ps
   PASS txeq FF: 10884 of 10884 port figures      worst optimistic setup scan_in[79] -0.1 ps
+                                                 (release build: scan_in[49], -0.1 ps)
 
 In release 1.0 the tile's check failed at every corner (22, 21 and 11 figures; setup up to
 29.0 ps optimistic, hold up to 23.5 ps pessimistic), and the top's passed.
@@ -106,21 +128,33 @@ DRC coverage
 ------------
 
 Sign-off's DRC runs its deck on a draw of the die's 10 um windows, 36 of the tile's 66 and 207
-of the top's 1,035. Further draws (``signoff run signoff/LEVEL.toml --only drc --seed N --out
-DIR``, each in a folder of its own) ran on the same layouts: the GDS files had the same SHA-256
-as those of the release build. ``scripts/drc_windows.py`` placed each run's clipped windows on
-the die's grid::
+of the top's 1,035. Any two of the top's draws share about 110 windows (107 to 116 among the
+first five), so each further draw adds fewer new windows than its 207. Further draws ran on
+the release build's layouts, each with ``signoff run signoff/LEVEL.toml --only drc --seed N
+--out DIR`` in a folder of its own, one after another (``make LEVEL=... drc-draws`` runs the
+same). ``scripts/drc_windows.py --def build/LEVEL/final.def`` (commit of this record) placed each
+run's clipped windows on the die's grid and counted those of the top that lie in its L::
 
-  tile, default draw (tile_signoff_4) and seeds 2 to 7: 7 draws of 36, all pass, 0 violations
+  tile, whole run tile_release_3 and seeds 2 to 7: 7 draws of 36 clips, all placed, all pass,
+    0 violations, 14,408 to 14,902 stock markers a draw
     covered together: 66 of 66 (100.0%)
-  top, default draw (top_signoff_5) and seeds 2 and 3: 3 draws of 207, all pass, 0 violations
-    placed: 165, 170 and 162 windows; covered together: at least 269 of 1035 (26.0%)
+  top, whole run top_release_3 and seeds 4 to 16: 14 draws of 207 clips, 0 not placed, 9 to 18
+    clips a draw with one cell at most; all pass, 0 violations, 116,196 to 121,542 stock
+    markers a draw
+    die 442.368 x 222.210 um: 45 x 23 = 1035 windows of about 9.83 x 9.66 um, 310 of them
+    wholly in the notch, outside the die: 725 counted
+    covered together: 562 of 725 (77.5%)
 
-Every draw passed, with no marker in a judged rule. The script could not place 37 to 45 of
-each top draw's clips, those over the tiles and macros, whose layers share no area: the top's
-figure is a lower bound, and a weakness of the script. More top draws were not run for want of
-time (one took about 100 minutes on four cores beside the build); most of the top's windows stay
-unchecked.
+Every draw passed, with no marker in a judged rule. A top draw took 12 to 26 minutes; the draws
+were stopped after seed 16 so that the release could be recorded within the session. 163 of the
+top's 725 windows were drawn by none: 129 of them in rows 1 to 10, over the tiles, whose own
+layout the tile's draws covered in full (the top's GDS holds the tile as drawn, by the GDS check),
+so that what stays unchecked there is the top's wiring over the tiles and the channels between
+them; 15 in row 12, along the notch's south edge, and 19 in rows 14 to 21, west of the notch. A clip with one cell at most is a window with nothing drawn
+of its own (the SRAMs' and register file's layout cells are empty, and a window in the notch
+holds a neighbouring cell at most) and counts for no window. The previous session's top draws
+with seeds 2 and 3 on the same layout (the same GDS SHA-256) also passed; their clips were not
+kept, so they are not in the count.
 
 Hand-off package
 ----------------
@@ -133,6 +167,9 @@ edges and the chains pass their checks.
 README
 ------
 
-Every figure of the README's table was compared with this build. The figures of the record runs and of the flow's own checks were entered
-from this build; the top's SLVT share (2.6% before, 5.4% now), its setup and hold slack and the flat
-figures changed, the others are as in release 1.0. The comparison was made by hand, figure by figure.
+Every figure of the README's table was compared with the record build, and again with the
+release build, by hand, figure by figure: the sign-off figures with the release runs' reports,
+the flat figures with ``build/txeq/reports/flat_*.summary.txt``, the floorplan and final figures
+with the checks' reports. Both builds gave the same figures. Against release 1.0, the top's SLVT
+share (2.6% before, 5.4% now), its setup and hold slack and the flat figures changed; the others
+are as they were.
