@@ -224,11 +224,11 @@ check-bad-%: $(BUILD)/place.odb
 FLAT_RUNS ?= SS_func SS_shift FF_func FF_shift
 FLAT_NETLIST ?= $(BUILD)/final.v
 FLAT_PARASITICS ?= $(BUILD)/final.spef
-flat-timing: $(BUILD)/final.odb
+flat-timing: $(BUILD)/$(VIEW_STAGE).odb
 	@status=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-$$run || status=1; done; exit $$status
 
 # Planted fault: tile 3 clocked 200 ps late, which F3 to T1 hold at the fast corner must catch
-flat-timing-bad: $(BUILD)/final.odb
+flat-timing-bad: $(BUILD)/$(VIEW_STAGE).odb
 	$(MAKE) --no-print-directory flat-FF_func FLAT_PLANT=late_tile
 
 flat-%:
@@ -248,25 +248,30 @@ check-constrained-bad: $(BUILD)/place.odb $(FLOW_SDC)
 ci:
 	bash scripts/ci_checks.sh
 
-# Every result from the committed files: both levels to GDS with their views, the whole sign-off
-# run of each, flat timing on the flow's own parasitics, the requirement 8 check, the own
-# simulations, the hand-off package and its checks, and the review pictures. Every step runs, and
-# any failure fails the target. The planted faults on the routed layouts (the layout phase of
-# tests/cases/planted_faults.tsv) must each fail. A release passes SIGNOFF_ARGS=--release
-# to both runs; the sign-off command writes runs/signoff.csv only in a run of its own (--record).
+# Every result from the committed files: both levels to GDS with their views, ECO 1 on the routed
+# top with its views, the whole sign-off run of the tile, of the released top and of the ECO, flat
+# timing on the flow's own parasitics, the requirement 8 check, the own simulations, the hand-off
+# packages and their checks, and the review pictures. Every step runs, and any failure fails the
+# target. The planted faults on the routed layouts (the layout phase of
+# tests/cases/planted_faults.tsv) must each fail. A release passes SIGNOFF_ARGS=--release to the
+# runs; the sign-off command writes runs/signoff.csv only in a run of its own (--record).
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq finish handoff-views picture || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_eco1 eco1 handoff-views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim scan-description || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim scan-description || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_eco1 flat-timing scan-sim reset-sim scan-description || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	bash scripts/ci_checks.sh --phase layout || status=1; \
 	signoff run signoff/txeq_tile.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/txeq.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/txeq_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile pictures || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq pictures || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_eco1 pictures || status=1; \
 	exit $$status
 
 clean-level:
@@ -275,3 +280,4 @@ clean-level:
 # Own simulations: scan shift through every chain, four-state reset
 include tests/tests.mk
 include flow/handoff.mk
+include flow/eco.mk

@@ -4,17 +4,21 @@
   scan-description scan-description-bad gds-check gds-check-bad drc-draws drc-windows drc-windows-bad
 
 HANDOFF_LEVELS := txeq_tile txeq
+HANDOFF_CHECK_LEVELS := txeq_tile txeq txeq_eco1
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MANIFEST ?= doc/handoff_manifest.txt
 HANDOFF_BUILD ?= build
+# Release 1.2: release 1.1's tile with the top after ECO 1
+HANDOFF_ECO1_DIR ?= build/handoff_eco1
+HANDOFF_ECO1_MANIFEST ?= doc/handoff_manifest_eco1.txt
 VIEW_DIR = $(BUILD)/views
 HANDOFF_PLANTED = $(BUILD)/planted
 
 # Parasitics of a level without a SPEF of its own
 # The top's extraction refuses a layout with shorts, so its views and checks read sign-off's.
 HANDOFF_PARASITICS_txeq ?= build/signoff/txeq/parasitics
-level_parasitics = $(if $(wildcard $(BUILD)/final.spef),$(BUILD)/final.spef,$(HANDOFF_PARASITICS_$(LEVEL)))
-corner_parasitics = $(if $(wildcard $(BUILD)/final.spef),$(BUILD)/final.spef,$(HANDOFF_PARASITICS_$(LEVEL))/$(1).spef)
+level_parasitics = $(if $(wildcard $(BUILD)/$(VIEW_STAGE).spef),$(BUILD)/$(VIEW_STAGE).spef,$(HANDOFF_PARASITICS_$(LEVEL)))
+corner_parasitics = $(if $(wildcard $(BUILD)/$(VIEW_STAGE).spef),$(BUILD)/$(VIEW_STAGE).spef,$(HANDOFF_PARASITICS_$(LEVEL))/$(1).spef)
 
 # Views of the top
 # The top is an L with hardened tiles, and the flow's views serve it badly. Their abstract would
@@ -59,7 +63,7 @@ abstract-check-bad:
 MODEL_CHECK_DIR = $(BUILD)/model_check
 MODEL_CHECK_CORNERS ?= $(VIEW_CORNERS)
 MODEL_CHECK_NETLISTS = $(BUILD)/$(VIEW_STAGE).v $(if $(FLAT_TILE_BUILD),$(FLAT_TILE_BUILD)/final.v)
-MODEL_CHECK_PARASITICS = $(wildcard $(BUILD)/final.spef $(if $(HANDOFF_PARASITICS_$(LEVEL)),$(HANDOFF_PARASITICS_$(LEVEL))/*.spef)) \
+MODEL_CHECK_PARASITICS = $(wildcard $(BUILD)/$(VIEW_STAGE).spef $(if $(HANDOFF_PARASITICS_$(LEVEL)),$(HANDOFF_PARASITICS_$(LEVEL))/*.spef)) \
   $(if $(FLAT_TILE_BUILD),$(FLAT_TILE_BUILD)/final.spef)
 
 # $(1) is the side (flat or model), $(2) the corner, $(3) the table, $(4) the Liberty files, $(5) the
@@ -147,7 +151,7 @@ scan-description-bad: $(SCAN_DESCRIPTION)
 # The tiles in the top's GDS
 # Planted fault: a tile GDS without its own shapes on its fullest layer. It must fail.
 HANDOFF_BLOCK_COUNT_txeq := 8
-check_gds = $(PYTHON_EXE) flow/handoff/gds_check.py $(BUILD)/final.gds $(1) --block $(BLACKBOXES) \
+check_gds = $(PYTHON_EXE) flow/handoff/gds_check.py $(BUILD)/$(VIEW_STAGE).gds $(1) --block $(BLACKBOXES) \
   --instances $(HANDOFF_BLOCK_COUNT_$(LEVEL))
 
 gds-check:
@@ -161,7 +165,7 @@ gds-check-bad:
 
 # Every check of both levels. Each runs, and any failure fails the target.
 handoff-check:
-	@status=0; for level in $(HANDOFF_LEVELS); do \
+	@status=0; for level in $(HANDOFF_CHECK_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level abstract-check || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=$$level model-check || status=1; \
 	  $(MAKE) --no-print-directory LEVEL=$$level scan-description || status=1; \
@@ -174,13 +178,16 @@ handoff-check:
 handoff:
 	python3 flow/handoff/package.py --build $(HANDOFF_BUILD) --levels $(HANDOFF_LEVELS) --corners $(VIEW_CORNERS) \
 	  --output $(HANDOFF_DIR) --manifest $(HANDOFF_MANIFEST) --target handoff
+	python3 flow/handoff/package.py --build $(HANDOFF_BUILD) --levels txeq_tile txeq_eco1 --corners $(VIEW_CORNERS) \
+	  --design txeq_eco1=txeq --stage txeq_eco1=eco1 --output $(HANDOFF_ECO1_DIR) \
+	  --manifest $(HANDOFF_ECO1_MANIFEST) --target handoff
 
 # Further draws of sign-off's DRC windows on the routed layout, each seed in a folder of its own,
 # and the windows that the whole run's draw and these cover together. The seeds run one after
 # another: each draw's deck already runs its windows side by side.
 DRC_SEEDS ?= 2 3
 DRC_DRAWS = $(BUILD)/drc_draws
-drc-draws: $(BUILD)/final.gds
+drc-draws: $(BUILD)/$(VIEW_STAGE).gds
 	@mkdir -p $(DRC_DRAWS)
 	$(foreach seed,$(DRC_SEEDS),signoff run signoff/$(LEVEL).toml --only drc --seed $(seed) \
 	  --out $(DRC_DRAWS)/seed_$(seed) > $(DRC_DRAWS)/seed_$(seed).log 2>&1 || \
@@ -189,7 +196,7 @@ drc-draws: $(BUILD)/final.gds
 
 drc-windows:
 	@mkdir -p $(REPORTS)
-	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --def $(BUILD)/final.def $(wildcard $(SIGNOFF_DIR)) \
+	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --def $(BUILD)/$(VIEW_STAGE).def $(wildcard $(SIGNOFF_DIR)) \
 	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
 	  cat $(REPORTS)/drc_windows.txt; exit $$status
 

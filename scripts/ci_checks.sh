@@ -111,8 +111,12 @@ mkdir -p "$LOG_DIR/planted"
 grep -v '^#' "$CASES" | head -1 | cut -f 1-3 > "$LOG_DIR/planted/cases.tsv"
 step_fails cases_planted_field "FAIL cases" bash scripts/ci_checks.sh --check-cases "$LOG_DIR/planted/cases.tsv"
 
-# Function: lock, design, bench, coverage and mutants of the top, and of the tile with its own bench
-step function signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$THREADS"
+# Function: lock, design and bench of the released top; design, bench, coverage and mutants of the
+# top after ECO 1, on the patched copy of its sources; and the tile with its own bench. The released
+# top's coverage and mutants stand in its record, since its RTL and bench are locked.
+step function signoff run signoff/txeq.toml --only lock,design,bench --out build/ci/function -j "$THREADS"
+step eco_source make LEVEL=txeq_eco1 eco-source
+step eco_function signoff run signoff/txeq_eco1.toml --only design,bench,coverage,mutants --out build/ci/eco_function -j "$THREADS"
 step tile_function signoff run signoff/txeq_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function -j "$THREADS"
 
 # Main partition through global placement, its equivalence with the RTL, early sign-off and own checks
@@ -130,9 +134,11 @@ step top_early make LEVEL=txeq THREADS="$THREADS" early
 step top_check make LEVEL=txeq THREADS="$THREADS" check
 planted top
 
-# Scan shift through the tile's chains, and the four-state reset simulation of the RTL
+# Scan shift through the tile's chains, and the four-state reset simulation of the RTL, released
+# and patched
 step tile_scan_sim make LEVEL=txeq_tile THREADS="$THREADS" scan-sim
 step reset_sim make LEVEL=txeq THREADS="$THREADS" reset-sim
+step eco_reset_sim make LEVEL=txeq_eco1 THREADS="$THREADS" reset-sim
 planted sim
 
 echo

@@ -6,12 +6,12 @@ include tests/cases/planted.mk
 .PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
-SRAM_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+SRAM_MODELS ?= models/fakeram_256x128.sv models/fakeregfile_128x64.sv
 
 # Scan shift
 # The top reads the tile's routed netlist for each of its eight tiles.
 SCAN_DIR = $(BUILD)/scan_sim
-SCAN_NETLIST = $(BUILD)/final.v
+SCAN_NETLIST = $(BUILD)/$(VIEW_STAGE).v
 SCAN_BLOCKS_txeq := build/txeq_tile/final.v
 SCAN_BLOCKS = $(SCAN_BLOCKS_$(LEVEL))
 
@@ -38,9 +38,9 @@ scan-sim-bad: $(SCAN_NETLIST) $(SCAN_BLOCKS)
 	$(call scan_flush,$(SCAN_DIR)/planted/final.v,$(SCAN_DIR)/planted)
 
 # Four-state reset check of the top
-RESET_DIR := build/txeq/reset_sim
+RESET_DIR ?= build/txeq/reset_sim
 RESET_SEED ?= 1
-RESET_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RESET_SOURCES = $(SRAM_MODELS) $(RESET_DIR)/cells.v
 
 $(RESET_DIR)/cells.v: rtl/txeq_clock_gate.sv tests/scan/cells.py

@@ -19,20 +19,21 @@ KEPT = re.compile(r"/\* parasitics: ")
 MODES = ("func", "shift")
 
 
-def files_of(build, level, corners):
+def files_of(build, level, corners, design, stage):
     """(source, name in the package, text view) of one level.
 
     The parasitics are the flow's one extraction of the routed layout, which the views and flat
-    timing read at every corner. The constraints are those of each mode that sign-off ran.
+    timing read at every corner. The constraints are those of each mode that sign-off ran. An ECO's
+    level holds a design of another name, built to a stage of its own.
     """
     views = os.path.join(build, level, "views")
-    files = [(os.path.join(build, level, "final.gds"), f"{level}.gds", False),
-             (os.path.join(build, level, "final.v"), f"{level}.v", False),
-             (os.path.join(build, level, "final.spef"), f"{level}.spef", False),
-             (os.path.join(views, f"{level}.lef"), f"{level}.lef", True),
-             (os.path.join(views, f"{level}.scan.txt"), f"{level}.scan.txt", True)]
-    files += [(os.path.join(views, f"{level}_{corner}.lib"), f"{level}_{corner}.lib", True) for corner in corners]
-    files += [(os.path.join("constraints", f"{level}.{mode}.sdc"), f"{level}.{mode}.sdc", False) for mode in MODES]
+    files = [(os.path.join(build, level, f"{stage}.gds"), f"{design}.gds", False),
+             (os.path.join(build, level, f"{stage}.v"), f"{design}.v", False),
+             (os.path.join(build, level, f"{stage}.spef"), f"{design}.spef", False),
+             (os.path.join(views, f"{design}.lef"), f"{design}.lef", True),
+             (os.path.join(views, f"{design}.scan.txt"), f"{design}.scan.txt", True)]
+    files += [(os.path.join(views, f"{design}_{corner}.lib"), f"{design}_{corner}.lib", True) for corner in corners]
+    files += [(os.path.join("constraints", f"{design}.{mode}.sdc"), f"{design}.{mode}.sdc", False) for mode in MODES]
     return files
 
 
@@ -61,13 +62,19 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--manifest", required=True)
     parser.add_argument("--target", required=True, help="the make target named in the manifest")
+    parser.add_argument("--design", nargs="*", default=[], help="LEVEL=DESIGN where they differ")
+    parser.add_argument("--stage", nargs="*", default=[], help="LEVEL=STAGE where it is not final")
     arguments = parser.parse_args()
+    design = dict(pair.split("=", 1) for pair in arguments.design)
+    stage = dict(pair.split("=", 1) for pair in arguments.stage)
+    level_files = {level: files_of(arguments.build, level, arguments.corners, design.get(level, level),
+                                   stage.get(level, "final")) for level in arguments.levels}
 
     # Every file must be there and no older than the level's routed netlist
     problems = []
     for level in arguments.levels:
-        netlist = os.path.join(arguments.build, level, "final.v")
-        for source, _, _ in files_of(arguments.build, level, arguments.corners):
+        netlist = os.path.join(arguments.build, level, f"{stage.get(level, 'final')}.v")
+        for source, _, _ in level_files[level]:
             if not os.path.exists(source):
                 problems.append(f"{source} is missing")
             elif (not source.startswith("constraints") and os.path.exists(netlist)
@@ -86,7 +93,7 @@ def main():
     for level in arguments.levels:
         folder = os.path.join(arguments.output, level)
         os.makedirs(folder)
-        for source, name, text in files_of(arguments.build, level, arguments.corners):
+        for source, name, text in level_files[level]:
             target = os.path.join(folder, name)
             if text:
                 copy_text(source, target)
