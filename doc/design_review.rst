@@ -456,3 +456,73 @@ level and stage, with its result where it has run.
        cells over macros and tiles are counted apart. At the top 46,212
        cells remain, 6,038 of them at 90 to 100%.
      - ``doc/images/txeq_congestion.png`` of release 1.1.
+
+
+ECO 1
+=====
+
+Rows E1 to E4 are the findings on the plan of ECO 1, which adds the per-pin
+``LMS_HOLD`` and ``RAIL`` registers to release 1.1's top (*BUCKIE-TXEQ
+specification*, ECO 1), and their fixes. Each fix is part of the ECO's
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Report R1 sweeps from cycle 2,001. An ``LMS_HOLD`` write for pin 5 is
+       accepted at edge 2,010, and ``bc_ready`` is still 1 in cycle 2,011,
+       so report R2 is accepted and held. A held report starts before a
+       waiting AXI job, so R2 starts in cycle 2,037 and steps pin 5 at edge
+       2,045, and the hold write starts only in cycle 2,072. The plan's rule
+       that a hold acts from the next report was false, and a rail clear in
+       the same place would wipe the flags that R2 set.
+     - serious
+     - A hold write or a rail clear acts from the first report job that
+       starts after its own job. A report held when the sequencer becomes
+       free runs first under the old mask, and the flags that it sets fall
+       under the clear, as for ``LMS_ENABLE``.
+     - Testbench ``+test=order`` (run ``+test=hold,order +seed=11``): a hold
+       write and a rail clear accepted from one cycle before a sweep to its
+       last cycle, with a report held behind it, against the model.
+   * - E2
+     - A rail flag built from the step logic's saturation condition depends
+       on the history word's 32:1 pin mux, the tap decode and fourteen
+       compares, which the routed top has only inside the cone of
+       ``row_q``. Importing the flag's whole fan-in cone copies about 600
+       cells and puts a second load on each of the 512 ``hist_word`` flops,
+       on paths that a repair of new paths alone leaves unrepaired.
+     - serious
+     - The flag is decided on the existing write-back register (``row_q``
+       and ``write_row_q``) by comparing each tap with the rails, so its
+       cone stops at existing registers. Imported cones are cut at existing
+       registers and nets, and repair covers every endpoint whose driver or
+       clock leaf gained load.
+     - The ECO run, with the cells added against the estimate and the
+       sign-off setup and hold of the ECO'd top (``runs/eco1_1.rst``).
+   * - E3
+     - Write data is held in two 9-bit registers (``request_data`` and
+       ``latched_data``), and the register write mux (``current_data``) is
+       5 bits wide. Widening only one stage gives 71 flops instead of 78,
+       and a write of 0x8000 to hold pin 15 stores 0.
+     - minor
+     - All three stages of the write path are widened to 16 bits, which
+       makes 78 new flops in all.
+     - Testbench ``+test=hold`` and ``+test=rail``: writes with each bit of
+       each new register set alone and read back, and 0x8000 to 0x040
+       holding pin 15. Scan chain lengths in the ECO's final check.
+   * - E4
+     - With the interface change kept only as a patch under ``build/``, the
+       committed interface document would still call 0x040 unmapped while
+       the ECO'd top answers OKAY there.
+     - minor
+     - The documents are edited directly and describe release 1.1 and ECO 1
+       side by side. Only the changes to the RTL, the testbench and the
+       model are patches.
+     - *BUCKIE-TXEQ interface*, which now describes both (Registers).

@@ -494,7 +494,8 @@ Jobs
    * - report, applied
      - r to r+34
      - history read at edge r, ``APPLIED`` incremented at edge r. Pin p's
-       stepped row has effect cycle r+2+p and is written back at edge r+3+p
+       stepped row has effect cycle r+2+p and is written back at edge r+3+p.
+       From ECO 1 on, that write-back can also set pin p's ``RAIL`` flag
      - unchanged
    * - register read
      - q
@@ -503,6 +504,11 @@ Jobs
    * - ``LMS_ENABLE`` or ``CAPTURE_POS`` write
      - q
      - register loaded at edge q
+     - unchanged
+   * - ``LMS_HOLD`` or ``RAIL`` write (ECO 1)
+     - q
+     - ``LMS_HOLD`` loaded at edge q, or the ``RAIL`` flags written with 1
+       cleared at edge q
      - unchanged
    * - ``SETPOINT`` write
      - q to q+32
@@ -566,7 +572,9 @@ acc_k = sat(acc_k + e_p x sgn(x_k)). Here x_k is s[n] for main, s[n+1] for
 pre, s[n-i] for post i, t_{p-1}[n] for left (0 for pin 0) and t_{p+1}[n] for
 right (0 for pin 31), sgn gives -1, 0 or +1, and sat limits the result to
 -256 to 255. The row's acc[8:2] values go to the tiles with effect cycle
-r+2+p.
+r+2+p. From ECO 1 on, e_p is taken as 0 for every pin whose ``LMS_HOLD`` bit
+is 1 in cycle r, so a held pin's row is written back unchanged (see
+Registers).
 
 For example, a report with tag 400 is first presented in cycle 2,000, where
 pc is 464, so its age there is 64. It is accepted at edge 2,000 and, with the
@@ -585,7 +593,9 @@ Addresses are 12-bit byte addresses of 32-bit words. Unused bits read 0 and
 are ignored on writes. Addresses below 0x200 that are not listed, and every
 address whose bits [1:0] are not ``00``, are unmapped. With seven taps the
 accumulator window fills 0x200 to 0xFFC. The core-domain registers and the
-accumulators are reset only by ``rst_n``.
+accumulators are reset only by ``rst_n``. The four words ``LMS_HOLD_LOW`` to
+``RAIL_HIGH`` (0x040 to 0x04C) exist from ECO 1 on. In release 1.1 these
+addresses are unmapped and answer SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -648,6 +658,28 @@ accumulators are reset only by ``rst_n``.
      - RO
      - 0
      - [15:0] reports dropped while ``LMS_ENABLE`` was 0
+   * - 0x040
+     - ``LMS_HOLD_LOW`` (ECO 1)
+     - RW
+     - 0
+     - [15:0] hold pins 0 to 15, bit i for pin i
+   * - 0x044
+     - ``LMS_HOLD_HIGH`` (ECO 1)
+     - RW
+     - 0
+     - [15:0] hold pins 16 to 31, bit i for pin 16+i
+   * - 0x048
+     - ``RAIL_LOW`` (ECO 1)
+     - RW1C
+     - 0
+     - [15:0] rail flags of pins 0 to 15, bit i for pin i. Writing 1 clears
+       a flag and writing 0 leaves it
+   * - 0x04C
+     - ``RAIL_HIGH`` (ECO 1)
+     - RW1C
+     - 0
+     - [15:0] rail flags of pins 16 to 31, bit i for pin 16+i, cleared like
+       ``RAIL_LOW``
    * - 0x200 x (k+1) + 4 x row
      - ``ACC[k][row]``
      - RW
@@ -657,6 +689,42 @@ accumulators are reset only by ``rst_n``.
 
 For example, the main tap of pin 5 at set point 2 is row 69 at 0x314, and the
 right tap (tap 6) of pin 31 at set point 3 is row 127 at 0xFFC.
+
+Hold and rail flags (ECO 1)
+---------------------------
+
+A pin is held while its ``LMS_HOLD`` bit is 1. An applied report whose job
+starts in cycle r takes the error sign of every pin held in cycle r as 0. The
+held pin's row is still read, stepped by zero, written back unchanged at edge
+r+3+p and sent to the tiles with effect cycle r+2+p, and the report counts in
+``APPLIED`` as before. The other pins step as usual. AXI reads and writes of
+a held pin's accumulators work as for any other pin.
+
+Pin p's ``RAIL`` flag is set at edge r+3+p when an applied report writes back
+its row with any tap at -256 or +255, unless pin p is held. The flag
+looks only at the row that is written back, not at the step. A row that
+already stood at a rail therefore sets the flag again even if its error sign
+was 0. An accumulator write never sets a flag, even when it writes a rail
+value, but the next applied report that writes the row back does. A dropped
+report writes nothing back and sets no flag. There is one flag per pin for
+all four set points.
+
+The four words take wdata[15:0]. Every access to them is a register job of
+one cycle, so ``LMS_HOLD`` never changes during a sweep, and a flag is never
+set and cleared in the same cycle. A write whose job runs in cycle q acts at
+edge q. The new hold mask applies from the first report job that starts after
+q. A report held when the sequencer becomes free starts before the write, as
+for ``LMS_ENABLE``, so it still steps under the old mask, and a clear at edge
+q also clears the flags that this report set.
+
+For example, report R1 sweeps from cycle 2,001 to 2,035. A write of 0x20 to
+``LMS_HOLD_LOW``, which holds pin 5, is accepted at ``aclk`` edge 2,010 and
+waits for the sweep. ``bc_ready`` is still 1 in cycle 2,011, so report R2 is
+accepted at edge 2,011 and held. R2 starts in cycle 2,037, the first odd cycle
+after R1, steps pin 5 by its own error sign and writes its row back at edge
+2,045. The write's job runs only in cycle 2,072, after R2, and the first
+report that starts after it leaves pin 5 alone. A write of 0x20 to
+``RAIL_LOW`` in the same place would also clear a flag that R2 set for pin 5.
 
 
 AXI4-Lite slave
@@ -717,6 +785,10 @@ in this order.
    * - any other access
      - a sequencer job, visible to the sequencer from cycle E+1
 
+In release 1.1 an access to 0x040 to 0x04C is unmapped and takes the first
+row. From ECO 1 on these four words are core registers, and an access to them
+is a sequencer job like an access to ``LMS_ENABLE``.
+
 The core latches every request it is given at edge E+1. The response
 (``bvalid`` with ``bresp``, or ``rvalid`` with ``rresp`` and ``rdata``) is
 presented from an ``aclk`` edge after the core has finished the job, or after
@@ -756,6 +828,8 @@ the tiles at edge j+3.
 * The core reset clears the holding register and the sequencer, returns
   ``LMS_ENABLE``, ``SETPOINT``, ``CAPTURE_POS`` and the counters to 0, and
   restarts the cycle count. It does not touch the AXI handshake state.
+* From ECO 1 on, the core reset also returns ``LMS_HOLD`` and ``RAIL`` to 0,
+  so no pin is held and no flag is set after it.
 * After release the sequencer writes zero into accumulator rows 0 to 127 in
   cycles 1 to 128, row i at edge i+1.
 
@@ -777,7 +851,8 @@ AXI reset
   ``wready`` and ``arready`` stay low until the core has finished that
   access.
 * The codes, ``bc_ready``, the accumulators and the core registers are not
-  affected.
+  affected. From ECO 1 on this includes ``LMS_HOLD`` and ``RAIL``, so an AXI
+  reset alone neither releases a held pin nor clears a flag.
 
 
 Where requests meet
@@ -819,6 +894,25 @@ Where requests meet
      - The report reads ``LMS_ENABLE`` in its start cycle. Because it starts
        before the waiting write, a write of 0 does not stop a report that is
        already held.
+   * - an ``LMS_HOLD`` write and a report sweep (ECO 1)
+     - The write waits for the sweep to end, so the whole sweep uses the mask
+       of its start cycle r. The write's job loads the mask at edge q.
+   * - an ``LMS_HOLD`` write and a held report (ECO 1)
+     - As for ``LMS_ENABLE``. A report accepted at edge E+1 or earlier and
+       held when the sequencer becomes free starts first and steps every pin
+       under the old mask. The new mask applies from the first report job
+       that starts after q.
+   * - a ``RAIL`` clear and a report sweep (ECO 1)
+     - The clear waits for the sweep to end, whose last write-back is at edge
+       r+34. The clear at edge q therefore also clears the flags that the
+       sweep set.
+   * - a ``RAIL`` clear and a held report (ECO 1)
+     - The held report starts first, and the clear also clears the flags that
+       it set. Only a report job that starts after q can set a flag again.
+   * - a ``RAIL`` flag set and a ``RAIL`` clear (ECO 1)
+     - A flag is set only at a report's write-back, and a clear is a register
+       job of its own, so the two never share a cycle. The later one decides
+       the flag.
    * - a history write and a history read
      - Writes are at even edges and reads at odd ones, so they meet only
        around a core reset, when the cycle count restarts. Then the write

@@ -313,6 +313,25 @@ is low while any AXI access waits for the core or runs in it (R3-1). The
 jobs, their priorities and their exact cycles are given in *BUCKIE-TXEQ
 interface* (Sequencer).
 
+ECO 1 adds a hold and a rail flag for each pin. A pin whose receiver returns
+one error sign for a long time, such as a stuck slicer or a pin still in
+training, walks every tap of its row to a rail. In release 1.1 the only
+remedy is ``LMS_ENABLE`` = 0, which stops all 32 pins, and nothing tells
+software which pin ran away. With ECO 1 a report takes the error sign of a
+held pin as 0 where its signs are loaded into the job's shift register
+(``job_error``). The held pin's row is then read, stepped by zero and written
+back unchanged, and the other pins adapt as before. A pin's rail flag is
+sticky. It is set when a report writes back the pin's row with any tap at
+-256 or +255, unless the pin is held. The flag is decided on the write-back
+register (``row_q``, row address ``write_row_q``) rather than in the step
+logic, so that its logic starts at registers that the routed top already has
+(E2). Both live in the core domain and are reset only by ``rst_n``. Every
+access to them is a one-cycle register job, so the hold mask is constant
+during a sweep and a flag is never set and cleared in the same cycle. A hold
+write or a rail clear acts from the first report job that starts after its
+own job (E1). The registers and their timing are given in *BUCKIE-TXEQ
+interface* (Registers).
+
 Coefficient bus
 ---------------
 
@@ -335,6 +354,12 @@ answer at once. The registers that steer the datapath (``CAPTURE_POS``,
 in the core domain, and every access to them is a sequencer job. The
 core-domain registers are reset only by ``rst_n``, so an AXI reset never
 changes the codes (DR-6).
+
+ECO 1 adds ``LMS_HOLD`` and ``RAIL`` at 0x040 to 0x04C, each in two words
+of 16 pins, and widens the write path to 16 bits for them. The AXI
+request register (``request_data``), the sequencer's copy (``latched_data``)
+and the register write mux (``current_data``) carry 9, 9 and 5 bits in release
+1.1 and 16 bits each in ECO 1 (E3).
 
 Reset and clock control
 -----------------------
@@ -425,10 +450,11 @@ Core reset
 ``rst_n`` resets the core domain and, through the reset pipeline, the tiles.
 On its own it restarts the cycle count, empties the tiles so that every code
 reads 32, clears the holding register and the sequencer, and returns
-``LMS_ENABLE``, ``SETPOINT``, ``CAPTURE_POS`` and the counters to zero. After
-release, the sequencer clears the 128 accumulator rows. The back-channel
-stays closed until the clear is done and every history entry has been
-written once. The AXI handshake state is left alone. AXI accesses to core
+``LMS_ENABLE``, ``SETPOINT``, ``CAPTURE_POS``, the counters and, from ECO 1
+on, ``LMS_HOLD`` and ``RAIL`` to zero. After release, the sequencer clears
+the 128 accumulator rows. The back-channel stays closed until the clear is
+done and every history entry has been written once. The AXI handshake state
+is left alone. AXI accesses to core
 registers and accumulators complete at once with SLVERR and no effect until
 the clear is done, so a write can never be accepted and then wiped by the
 clear (DR-5).
@@ -521,6 +547,11 @@ alone hold 1,281 + 1,280 + 1,280 + 512 = 4,353 flops, and twelve chains of
 of at most 320 flops. Synthesis gave 5,892 flops, which makes the chains
 about 368 long, still under the limit of 400. A full load of the longest
 chain takes 400 x 5 ns = 2 us at most.
+
+ECO 1 adds 78 flops to the top, 5,970 in all. They are the 32 hold bits, the
+32 rail flags and seven more bits in each of ``request_data`` and
+``latched_data``. The ECO stitches each new flop into a nearby chain of the
+top.
 
 
 Floorplan and clocking
@@ -970,6 +1001,9 @@ Synthesis runs at SS. Areas after the scan swap count every flop as
      - 52% at the start
      - 48.2% at the floorplan, 58.1% after global placement, 62.2% routed
 
+The sizes are those of release 1.1. ECO 1 adds 78 flops and their logic to
+the top (see Modes and scan) and leaves the tile as it is.
+
 
 RTL freeze
 ==========
@@ -1014,3 +1048,26 @@ the neighbour paths. The project's model checks pass on both levels' timing
 views at SS, TT and FF; the tile's worst figure is 3.8 ps optimistic, within
 the tolerance of 5 ps or 3% (runs model_writer_probe_1 and
 tile_model_check_2).
+
+
+ECO 1
+=====
+
+ECO 1 adds the per-pin ``LMS_HOLD`` and ``RAIL`` registers (see LMS engine
+and sequencer) to release 1.1. It is built as a functional ECO on release
+1.1's routed top, and the tiles stay those of release 1.1. The released RTL,
+testbench and constraints stay frozen. The ECO's change to the RTL is the
+patch ``eco/rtl.patch``, and its change to the testbench and the reference
+model is ``eco/bench.patch``. ``make LEVEL=txeq_eco1 eco1`` applies
+the patches to a copy of the sources, synthesizes the copy and patches the
+routed top with ``flow/eco/eco1.tcl``. The script brings in the changed cones
+of the new netlist, cut at the registers and nets that the routed top already
+has, places the new cells beside their loads with every released cell
+locked, and stitches the new flops into the chains. It then repairs timing
+and routes only what changed (E2). Sign-off of the ECO'd top reads
+``signoff/txeq_eco1.toml``, which keeps the top's limits. The estimate of the
+change and the ECO's runs are recorded in ``runs/eco1_1.rst``.
+
+The documents are not build inputs, so they describe release 1.1 and ECO 1
+side by side, and only the changes to the RTL, the testbench and the model
+are patches (E4).

@@ -43,4 +43,16 @@ $(BUILD)/eco1.odb: $(STAMPS)/eco1.sha
 
 eco1: $(BUILD)/eco1.odb
 
+# The DRC windows that the ECO's cells and rerouted nets touch, which every draw together must cover
+$(REPORTS)/eco1_windows.txt: $(BUILD)/eco1.odb flow/eco/touched_windows.py
+	python3 flow/eco/touched_windows.py $(ECO_BASE)/final.def $(BUILD)/eco1.def -o $@
+
+# Planted fault: one imported gate's input moved to a net of another function. The self-check of
+# the patch against the new netlist must fail.
+.PHONY: eco-cones-bad
+eco-cones-bad: $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/planted
+	python3 flow/eco/cones.py --new $(BUILD)/synth.v --routed $(ECO_BASE)/final.v --liberty $(LIB_FILES) $(MACRO_LIBS) \
+	  --report $(BUILD)/planted/eco1_cones.txt -o $(BUILD)/planted/eco1_patch.txt --plant
+
 endif

@@ -194,9 +194,10 @@ drc-draws: $(BUILD)/$(VIEW_STAGE).gds
 	  { tail -20 $(DRC_DRAWS)/seed_$(seed).log; exit 1; };)
 	$(MAKE) --no-print-directory drc-windows
 
-drc-windows:
+drc-windows: $(DRC_TOUCHED)
 	@mkdir -p $(REPORTS)
-	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --def $(BUILD)/$(VIEW_STAGE).def $(wildcard $(SIGNOFF_DIR)) \
+	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --def $(BUILD)/$(VIEW_STAGE).def \
+	  $(if $(DRC_TOUCHED),--touched $(DRC_TOUCHED)) $(wildcard $(SIGNOFF_DIR)) \
 	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
 	  cat $(REPORTS)/drc_windows.txt; exit $$status
 

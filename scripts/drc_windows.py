@@ -20,14 +20,17 @@ With --def, the die's windows that lie wholly in a placement blockage at its nor
 (the top's notch, outside its L) are not counted, and no run may have more clips with one cell
 at most than there are such windows.
 
-    drc_windows.py [--jobs N] [--def FINAL.def] RUN_FOLDER [RUN_FOLDER ...]
+    drc_windows.py [--jobs N] [--def FINAL.def] [--touched WINDOWS] RUN_FOLDER [RUN_FOLDER ...]
     drc_windows.py --plant FOLDER
 
-N clips are read side by side (default 4). --plant writes a run folder whose clips hold two
+N clips are read side by side (default 4). Each run is also given with the windows that it adds
+to the runs before it, in the order given. --touched names a file of windows ("column row", one a
+line) that must all be drawn, such as those that an ECO touched (flow/eco/touched_windows.py). --plant writes a run folder whose clips hold two
 windows' shapes alike, which must fail to be placed. Name each run's folder after its seed; the
 report does not hold it.
 
-Exit 1 if a folder has no clip or no report, or if a clip cannot be placed.
+Exit 1 if a folder has no clip or no report, if a clip cannot be placed, or if a window of
+--touched is not drawn.
 """
 
 import concurrent.futures
@@ -199,9 +202,12 @@ def main():
         return plant(arguments[1])
     jobs = 4
     def_path = None
-    while arguments[:1] in (["--jobs"], ["--def"]) and len(arguments) >= 2:
+    touched_path = None
+    while arguments[:1] in (["--jobs"], ["--def"], ["--touched"]) and len(arguments) >= 2:
         if arguments[0] == "--jobs":
             jobs = int(arguments[1])
+        elif arguments[0] == "--touched":
+            touched_path = arguments[1]
         else:
             def_path = arguments[1]
         arguments = arguments[2:]
@@ -246,10 +252,11 @@ def main():
             else:
                 windows.add(result["window"])
         empties[folder] = empty
+        added = len(windows - union)
         union |= windows
         figures = check.get("figures", {})
         print(f"{folder}: {len(clips)} clips on {len(windows)} windows, {empty} with one cell at most, "
-              f"{unplaced} not placed; drc {check['status']}, "
+              f"{unplaced} not placed, {added} new; drc {check['status']}, "
               f"violations {figures.get('drc_violations', {}).get('value')}, "
               f"stock markers {figures.get('drc_stock_markers', {}).get('value')}")
     if grid is None:
@@ -284,6 +291,17 @@ def main():
     missing = sorted(counted - union, key=lambda w: (w[1], w[0]))
     if missing:
         print("not drawn (column, row from the south-west): " + " ".join(f"({c},{r})" for c, r in missing))
+    if touched_path:
+        with open(touched_path) as handle:
+            touched = set(tuple(int(word) for word in line.split()) for line in handle if line.strip())
+        if not touched:
+            print(f"{touched_path}: no window")
+            return 1
+        undrawn = sorted(touched - union, key=lambda w: (w[1], w[0]))
+        print(f"touched windows ({touched_path}): {len(touched) - len(undrawn)} of {len(touched)} drawn")
+        if undrawn:
+            print("touched and not drawn: " + " ".join(f"({c},{r})" for c, r in undrawn))
+            status = 1
     return status
 
 

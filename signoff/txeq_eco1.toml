@@ -283,8 +283,9 @@ start = "build/txeq/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The new sinks are the ECO's 78 new flops on existing clock leaves. The removed gates are those of
 # the released cones that the patch left driving nothing, as the ECO stage lists them in
-# build/txeq_eco1/reports/eco1_removed.txt (flow/eco/eco1.tcl); the list below is a copy of it.
-reason = "ECO 1 adds 78 flops, each a new sink on an existing leaf of its clock (clock_tree), and removes the 279 gates of the released cones of job_error, core_read_data and the AXI decode that the patch left driving nothing (placement)"
+# build/txeq_eco1/reports/eco1_removed.txt (flow/eco/eco1.tcl); flow/eco/frozen_except.py
+# writes the list below from it.
+reason = "ECO 1 adds 78 flops, each a new sink on an existing leaf of its clock (clock_tree), and removes the 278 gates of the released cones of job_error, core_read_data and the AXI decode that the patch left driving nothing (placement)"
 except = [
   "u_ctrl.u_lms.lms_hold[*", "u_ctrl.u_lms.rail[*", "u_ctrl.u_axi.request_data[9]*", "u_ctrl.u_axi.request_data[10]*",
   "u_ctrl.u_axi.request_data[11]*", "u_ctrl.u_axi.request_data[12]*", "u_ctrl.u_axi.request_data[13]*", "u_ctrl.u_axi.request_data[14]*",
@@ -335,8 +336,8 @@ except = [
   "_20396_", "_20410_", "_20412_", "_20490_", "_20514_", "_20520_",
   "_20721_", "_20723_", "_20725_", "_20727_", "load_slew35668", "load_slew36164",
   "max_length34074", "rebuffer17914", "rebuffer17937", "remap26943", "_20409_", "_20498_",
-  "load_slew34845", "load_slew35667", "max_length34073", "rebuffer19482", "_20497_", "rebuffer19945",
-  "rebuffer22858", "_20495_", "_20496_",
+  "load_slew35667", "max_length34073", "rebuffer19482", "_20497_", "rebuffer19945", "rebuffer22858",
+  "_20495_", "_20496_",
 ]
 
 # Goals on the frozen figures, from the estimate written before the first ECO run (runs/eco1_1.rst)
@@ -356,3 +357,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Views of the ECO'd top for the level above and for test, as make handoff packages them
+[[rebuilt]]
+committed = "views/eco1/txeq.lef"
+built = "build/handoff_eco1/txeq_eco1/txeq.lef"
+
+[[rebuilt]]
+committed = "views/eco1/txeq.scan.txt"
+built = "build/handoff_eco1/txeq_eco1/txeq.scan.txt"

@@ -119,6 +119,7 @@ global_route -start_incremental
 # A new register takes the scan twin of its cell: the SDFHx of the same size and Vt keeps D, CLK and QN.
 set new_cells {}
 set loaded_nets {}
+set estimate [dict create]
 set cut_pins {}
 set held_touch {}
 set new_registers {}
@@ -181,6 +182,35 @@ while {[gets $channel line] >= 0} {
 close $channel
 puts $summary "patch: [llength $new_cells] cells, [llength $new_registers] of them registers; [llength $changed] registers with a new input"
 
+# Port buffers
+# An input that the released top left unread (s_axi_wdata[15:9]) and the patch reads gets a buffer
+# at its pin, as every read input of the released top has.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_connections $name] || [llength [dict get $start_connections $name]] != 1} {
+    continue
+  }
+  set suffix [string map {\\ {} [ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco1_input_$suffix]
+  set buffered [odb::dbNet_create $block eco1_input_net_$suffix]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$bterm getFirstPinLocation] found x y
+  dict set estimate $buffer [list $x $y]
+  lappend port_buffers $buffer
+  lappend new_cells $buffer
+}
+puts $summary "port buffers: [llength $port_buffers] on inputs that the patch reads first"
+
 # Placement of the new cells
 # Each new cell starts at the mean of the cells that it connects to, new ones by their estimate, and
 # a few rounds settle the cones. Then only the new cells are legalised.
@@ -189,7 +219,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set estimate [dict create]
 foreach inst $new_cells {
   if {[dict exists $siblings $inst]} {
     dict set estimate $inst [centre [dict get $siblings $inst]]
@@ -197,6 +226,9 @@ foreach inst $new_cells {
 }
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $new_cells {
+    if {$inst in $port_buffers} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -257,7 +289,11 @@ proc legalise_new {block record} {
     $inst setPlacementStatus PLACED
   }
 }
+# A site of room on each side of every new cell keeps the pins of its neighbours reachable, so that
+# the router has fewer released wires to move aside.
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 legalise_new $block $start_cells
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 0 -right 0
 
 # Loads on the released buffer trees
 # Synthesis cuts a cone at a signal that the released top drives through a tree of buffers. Each new
@@ -695,12 +731,15 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach net $freed {
     $net setDoNotTouch 1
   }
-  if {[sta::worst_slack -max] < 20} {
-    repair_timing -setup -setup_margin 20 -skip_last_gasp
+  # Later rounds mend misses only, with no margin, so that they add few cells.
+  set setup_margin [expr {$round == 1 ? 20 : 0}]
+  set hold_margin [expr {$round == 1 ? 10 : 0}]
+  if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   }
-  if {[sta::worst_slack -min] < 10} {
+  if {[sta::worst_slack -min] < $hold_margin} {
     unset_dont_use $::env(HOLD_CELLS)
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin $hold_margin
   }
 
   foreach inst $held {
