@@ -14,6 +14,21 @@ txeq,setup_slack_ns,0.037588
 txeq,synth_cells,16631
 txeq,timed_endpoints,37456
 txeq,wire_length_um,804401
+txeq_eco1,bench_max_latency_cycles,7
+txeq_eco1,bench_report_interval_cycles,36
+txeq_eco1,bench_symbols_per_cycle,640
+txeq_eco1,cell_area_um2,5922.48
+txeq_eco1,core_area_um2,97105.5
+txeq_eco1,die_area_um2,98298.6
+txeq_eco1,excepted_endpoints,0
+txeq_eco1,exceptions,2
+txeq_eco1,hold_slack_ns,0.011456
+txeq_eco1,period_ns,0.941
+txeq_eco1,power_mw,241.749
+txeq_eco1,setup_slack_ns,0.025118
+txeq_eco1,synth_cells,17056
+txeq_eco1,timed_endpoints,37768
+txeq_eco1,wire_length_um,826729
 txeq_tile,bench_cycles,6056
 txeq_tile,cell_area_um2,3566.02
 txeq_tile,core_area_um2,5615.34
