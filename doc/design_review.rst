@@ -12,7 +12,8 @@ second series of top layouts, and rows L2-1 to L2-10 from a review of what
 those runs left, worked in the third series of top layouts
 (``runs/top_route_7.rst``). R4-6 to R4-8 were closed by L2-2 to L2-5. Rows
 L3-1 to L3-6 come from a review of release 1.0 and were worked for release
-1.1 (``runs/release_1_1.rst``).
+1.1 (``runs/release_1_1.rst``), and rows L4-1 to L4-3 from a review of release
+1.1, worked with ECO 1 (``runs/eco1_1.rst``).
 
 The last column names what covers the row. A testbench run is named by its
 ``+test`` argument (for example ``test=reload``). A flow step is named by
@@ -456,6 +457,36 @@ level and stage, with its result where it has run.
        cells over macros and tiles are counted apart. At the top 46,212
        cells remain, 6,038 of them at 90 to 100%.
      - ``doc/images/txeq_congestion.png`` of release 1.1.
+   * - L4-1
+     - The DRC draws on release 1.1 covered 562 of the 725 windows of the
+       top's L. The draw favours windows with more wires, so sparse windows
+       come up rarely.
+     - moderate
+     - On the ECO'd top, ``flow/eco/touched_windows.py`` lists the 186
+       windows that the ECO's cells and rerouted nets touch, and
+       ``scripts/drc_windows.py --touched`` fails while one is undrawn and
+       gives each draw's new windows. Further draws ran side by side, each
+       with its own ``--out``.
+     - ``runs/eco1_1.rst``, DRC coverage, with the seeds, the windows
+       covered and those left undrawn.
+   * - L4-2
+     - Mutant 90 (the history read register reloading in every cycle)
+       survived, because the project's SRAM model kept its read output
+       through write and idle cycles.
+     - moderate
+     - The ECO's model patch gives the model the platform's read behaviour
+       and keeps its own write. The mutant fails 11 of 12 bench runs, and the
+       ECO's configuration plants it as a ``[[fault]]``. The design passed
+       unchanged.
+     - Faults check of run eco1_signoff_1; ``runs/eco1_1.rst``, Mutant 90.
+   * - L4-3
+     - The top's setup slack fell from +58.2 ps to +37.6 ps between releases
+       1.0 and 1.1, and no record named the paths.
+     - minor
+     - The ECO's record gives the five worst setup paths at SS and hold
+       paths at FF before and after the ECO, and the worst new paths. Release
+       1.0's paths were not kept and its build was not redone.
+     - ``runs/eco1_1.rst``, Timing before and after.
 
 
 ECO 1

@@ -7,6 +7,12 @@ The chip team and the test engineers get both levels of BUCKIE-TXEQ as one packa
 ``txeq/``, and the manifest ``doc/handoff_manifest.txt`` lists every file with its SHA-256 sum and
 the commit that it was built from.
 
+Release 1.2 (ECO 1 on release 1.1) has a package of its own, made by the same ``make handoff`` in
+``build/handoff_eco1/``: release 1.1's tile in ``txeq_tile/`` and the ECO'd top in
+``txeq_eco1/``, with the same files as below and the manifest ``doc/handoff_manifest_eco1.txt``.
+The top's files there are named ``txeq.*``, as the design is; only the folder tells the two tops
+apart. Its tile files have the same SHA-256 as in ``build/handoff/``.
+
 
 Contents
 ========

@@ -558,6 +558,9 @@ the manifest gives their sums.
 Known limitations
 =================
 
+Release 1.2 is ECO 1 on release 1.1's top, with release 1.1's tile
+(``runs/release_1_2.rst``); the rows below name where it differs.
+
 Release 1.1 (``runs/release_1_1.rst``) is commit ``621958f``, built from a
 clean checkout: the release runs tile_release_3 and top_release_3 pass every
 check that applies, with the figures of the record runs tile_signoff_4 and
@@ -591,8 +594,18 @@ The known limitations are listed below.
        ``rtl/txeq_history.sv``), so the register reloads in every cycle. Our
        model of the 256x128 keeps its read data through write and idle
        cycles, so no testbench can tell the mutant apart. The term it
-       removes keeps a write cycle's read output out of the register, and
-       it is covered only by review.
+       removes keeps a write cycle's read output out of the register. In
+       release 1.2 (ECO 1) the model's read follows the platform's model (old
+       word on a write cycle, unknown after an idle one), and the mutant fails
+       11 of the 12 bench runs; the ECO's sign-off plants it as a fault
+       (``runs/eco1_1.rst``). Release 1.1's own bench and model are locked as
+       they were.
+   * - ECO 1, nets rerouted
+     - Release 1.2 reroutes 2,347 nets of release 1.1's top against the
+       goal of 2,000 that came from the ECO's estimate. The item stands in
+       ``signoff/pending``, so the ECO's whole run ends ``SIGNOFF OPEN`` and
+       its ``--release`` run fails on it (``runs/eco1_1.rst``,
+       ``runs/release_1_2.rst``). Every other check of the ECO passes.
    * - DRC and LVS coverage
      - Each sign-off run draws 207 of the top's 1,035 windows and 36 of the
        tile's 66 for its DRC deck (the top's draws hold about 110 windows in

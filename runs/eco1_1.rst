@@ -36,3 +36,156 @@ nets rerouted                         1,300       about 900 new nets, 200 existi
 The ECO's sign-off configuration (``signoff/txeq_eco1.toml``) takes its goals from this table,
 with half as much again as margin on each count: cells added at most 1,100, logic cells removed at
 most 400, start cells moved at most 0 beside fill, and nets rerouted at most 2,000.
+
+Runs
+----
+
+Each run below is ``make LEVEL=txeq_eco1 eco1`` on the same start, release 1.1's routed top
+(GDS SHA-256 ``970781a0...``), about one minute on 4 threads. Figures are the flow's own, on its
+extraction at SS and FF.
+
+1. First patch, repair on the whole design. The cones came in (664 gates, 78 flops) and 304 dead
+   gates went, but the new loads of the ``report_apply`` condition landed on one ``INVx2`` whose
+   released buffer tree had just become dead: slew 1,043 ps against 320, setup -513 ps. The
+   electrical repair then buffered 298 released nets over the tiles for sharper edges, which no
+   limit asks for. Setup +5.7 ps, 1,182 cells added, all 78 flops on 9 clock leaves.
+2. Released cells and unchanged nets held during the repair, four new flops a leaf at most.
+   Setup -19.6 ps: the repair could only resize.
+3. Each new load on a released net moved to the nearest net of that net's buffer tree before the
+   dead gates are swept (449 of 1,104 loads), so that the tree's buffers keep serving. Setup
+   +20.0 ps, but 1,139 cells.
+4. The electrical repair limited to the nets that miss a limit (5 nets). 853 cells, setup +8.7 ps,
+   3 start cells moved one site by the repair.
+5. Start cells locked during the repair, rounds of repair and routing until nothing misses. 847
+   cells, 0 moved, setup +6.9 ps, hold +12.5 ps. Sign-off: setup +23.9 ps, hold +10.7 ps, and two
+   fails: ``port_buffers`` (the seven newly read ``s_axi_wdata`` inputs had no buffer) and the goal
+   on nets rerouted (2,499 against 2,000).
+6. One routing pass, with the repair before it on mixed parasitics (extracted for released nets,
+   estimates for the changed ones): a stale estimate read 7.3 ns of slew, the repair grew to 1,340
+   cells and 2,765 nets were rerouted. Dropped.
+7. As run 5, with port buffers on the newly read inputs, a site of room on each side of every new
+   cell while it is legalised, and later repair rounds that mend misses only, without margin. This
+   is the layout signed off: 841 cells added, 278 removed, 0 moved, 2,347 nets rerouted.
+8. Two sites of room and a slew margin of 10% in the electrical repair: 955 cells, 2,571 nets,
+   setup +2.3 ps. Dropped.
+
+The ECO stage is deterministic: run 7 gave the same GDS twice (SHA-256 ``c40c0cb4...``).
+
+Estimate against result
+-----------------------
+
+Sign-off figures from the ECO's whole run on run 7's layout (``[frozen]`` against release 1.1's
+routed top).
+
+====================================  ==========  ==========  ==========================================
+figure                                estimate    goal        result
+====================================  ==========  ==========  ==========================================
+flops added                           78          n/a         78
+cells added, fill aside               730         1,100       841 (664 cone gates, 78 flops, 7 port
+                                                              buffers, 92 repair and hold buffers)
+logic cells removed                   250         400         278
+start cells moved                     0           0           0
+nets rerouted                         1,300       2,000       2,347: missed, in ``signoff/pending``
+====================================  ==========  ==========  ==========================================
+
+The cones came out larger than estimated (664 gates against about 500): synthesis rebuilt each
+``job_error`` bit's load multiplexer (about three gates a bit) where a hand edit adds one AND, and
+the rail flags took about 150 gates. Of the nets, 841 are new, 656 are released nets with new
+pins (cut points, moved buffer-tree loads, clock leaves, scan links, inputs of removed gates), 278
+are the removed gates' outputs and 572 are released nets that the router moved aside while it
+cleared the 689 conflicts of its first pass. The estimate had left out the last two kinds.
+
+Timing before and after (L4-3)
+------------------------------
+
+Sign-off's five worst setup paths at SS and hold paths at FF (``func``), before the ECO (release
+1.1's top on the same layout, ``top_release_3``) and after it (``eco1_signoff_1``), from each run's
+timing reports (``scripts/worst_paths.py``). Register names drop their ``$_DFF*`` suffix here.
+
+=======  ====================================================================  ========
+run      setup at SS (start to end)                                            slack
+=======  ====================================================================  ========
+before   ``bc_tag[2]`` to ``u_ctrl.u_lms.held_age[7]``                          +37.6
+before   ``bc_tag[2]`` to ``u_ctrl.u_lms.presented_age[7]``                     +39.8
+before   ``u_capture.write_q`` to ``u_history.u_sram_0.u_macro``                +45.5
+before   ``u_capture.write_q`` to ``u_history.u_sram_1.u_macro``                +49.3
+before   ``bc_tag[2]`` to ``u_ctrl.u_lms.presented_age[4]``                     +60.2
+after    ``u_ctrl.u_lms.job_error[0]`` to ``u_ctrl.u_lms.row_q[20]``            +25.1
+after    ``u_ctrl.u_lms.since_reload[1]`` to ``u_ctrl.u_lms.job_error[52]``     +31.8
+after    ``u_ctrl.u_lms.since_reload[1]`` to ``u_ctrl.u_lms.job_error[60]``     +32.1
+after    ``u_ctrl.u_lms.since_reload[1]`` to ``u_ctrl.u_lms.job_error[19]``     +33.2
+after    ``u_ctrl.u_lms.since_reload[1]`` to ``u_ctrl.u_lms.job_error[45]``     +33.4
+=======  ====================================================================  ========
+
+=======  ====================================================================  ========
+run      hold at FF (start to end)                                             slack
+=======  ====================================================================  ========
+before   ``u_ctrl.u_lms.capture_pos[4]`` to ``capture_pos[1]`` (scan input)     +10.6
+before   ``sym_data[567]`` to ``u_feeder.f1_q[567]``                            +10.9
+before   ``u_coef_bus.g_tile[1].relay2_row_q[29]`` to ``f3_q[81]`` (scan)       +11.6
+before   ``u_feeder.g_tile[4].f3_q[124]`` to ``f3_q[142]`` (scan)               +12.4
+before   ``sym_data[589]`` to ``u_feeder.f1_q[589]``                            +12.7
+after    ``sym_data[567]`` to ``u_feeder.f1_q[567]``                            +11.5
+after    ``u_coef_bus.g_tile[1].relay2_row_q[29]`` to ``f3_q[81]`` (scan)       +11.6
+after    ``u_feeder.g_tile[4].f3_q[124]`` to ``f3_q[142]`` (scan)               +12.4
+after    ``u_ctrl.u_lms.capture_pos[2]`` to ``held_setpoint[1]`` (scan)         +13.1
+after    ``sym_data[589]`` to ``u_feeder.f1_q[589]``                            +13.3
+=======  ====================================================================  ========
+
+After the ECO the top's worst setup path is a released one whose driver gained load: the
+``job_error[0]`` flop now also feeds the imported shift multiplexers, and its path into the step
+logic and ``row_q`` fell from beyond the five worst to +25.1 ps. The next four are new paths, the
+imported ``report_apply`` condition into the ``job_error`` load. The back-channel paths of release
+1.1 are unchanged and now lie below these. Hold moved by a few picoseconds at most; the scan hold
+from ``capture_pos[4]`` left the list because the new flops changed the chain beside it.
+
+The top's worst setup path in release 1.1 is the back-channel tag into the report age
+(``current_age = pc - bc_tag``, then the holding register), an input path whose budget is 380 ps
+of the 941 ps cycle. It is not a path of the ECO. Release 1.0's paths were not kept and its build
+was not redone, so the paths behind the fall from +58.2 ps to +37.6 ps cannot be named from a
+record. In shift mode the worst hold path was ``s_axi_wdata[8]`` to ``request_data[8]`` (+10.0 ps)
+before the ECO and is +11.8 ps after it.
+
+Worst of the new paths, from the flow's extraction after the ECO (``reports/eco1_new_*.paths.txt``):
+setup at SS ``since_reload[1]`` to ``job_error[60]`` +13.9 ps (the imported ``report_apply``
+cone), from a new flop ``lms_hold[8]`` to ``core_read_data[8]`` +148.9 ps; hold at FF
+``s_axi_wdata[10]`` to ``request_data[10]`` +23.6 ps, from a new flop ``rail[24]`` to the scan
+input of ``cycle_count[4]`` +21.7 ps. Of the released paths whose driver gained load the worst is
+``job_error[0]`` to ``row_q[20]``, +10.7 ps in the flow.
+
+Mutant 90 (L4-2)
+----------------
+
+With the project's SRAM model, which held ``rd_out`` through write and idle cycles, the history
+read register stuck at 1 (``read_q <= 1'b1``) passed every bench run. The ECO's model patch gives
+the model the platform's read behaviour, the old word at the address on a write cycle and an
+unknown word after a cycle with ``ce_in`` low, and keeps its own replacing write. The mutant then
+fails 11 of the 12 bench runs (all but ``+test=resets``, which applies no report), first at the
+first applied report (``code_data``, cycle 702, pin 2 of ``+test=workload``). The unmutated design
+passes every run with the new model, so no design fault was found. The ECO's configuration plants
+the mutant for good (``eco/faults/history_read_every_cycle.patch``, ``fails = "bench"``), and
+the faults check passed in run eco1_signoff_1.
+
+DRC coverage (L4-1)
+-------------------
+
+The ECO's cells and rerouted nets touch 186 of the 725 windows of the top's L
+(``flow/eco/touched_windows.py``, from the released and the ECO's DEF: 1,119 cells and 2,347
+nets). Sign-off's DRC drew the whole run's windows and those of further seeds, each with
+``signoff run signoff/txeq_eco1.toml --only drc --seed N -j 3 --out
+build/txeq_eco1/drc_draws/seed_N``, two to four side by side on three cores each, on the clean
+build of commit ``24f903c`` (``runs/release_1_2.rst``). ``scripts/drc_windows.py --def
+build/txeq_eco1/eco1.def --touched build/txeq_eco1/reports/eco1_windows.txt`` tallies them.
+
+An earlier series on the working build of the same layout (the whole run eco1_signoff_1 and seeds
+2 to 6) had covered 429 of the 725 windows and 145 of the 186 touched ones, adding 190, 78, 53,
+38, 35 and 35 new windows a draw; its folders were lost with the machine before the tally was
+written down in full, so the series was drawn again.
+
+Tally of the first four draws of this series, seeds 2 to 5, before the whole run was added::
+
+  seed_2: 207 clips on 195 windows, 195 new; seed_3: 188 windows, 79 new; seed_4: 191, 49 new;
+  seed_5: 191, 40 new; each draw: drc pass, 0 violations, 116,334 to 121,107 stock markers
+  covered together: 363 of 725 (50.1%); touched windows: 137 of 186 drawn
+
+Further draws are running; this record is written again with their tally.

@@ -46,6 +46,16 @@ tile_release_3         621958f  release run     +41.7      0       +10.7     n/a
 top_release_3          621958f  release run     +37.6      0       +10.0     n/a         0      5,852 um2
 tile_drc_draws_1       621958f  DRC, 6 seeds    n/a        n/a     n/a       n/a         0      n/a
 top_drc_draws_1        621958f  DRC, 13 seeds   n/a        n/a     n/a       n/a         0      n/a
+eco1_1                 c562990  ECO, GDS        +10.7      0       +12.5     n/a         0      5,922 um2
+eco1_signoff_1         c562990  whole sign-off  +25.1      0       +11.5     n/a         0      5,922 um2
+tile_signoff_5         24f903c  whole sign-off  +41.7      0       +10.7     n/a         0      3,566 um2
+top_signoff_6          24f903c  whole sign-off  +37.6      0       +10.0     n/a         0      5,852 um2
+eco1_signoff_2         24f903c  whole, failed   +25.1      0       +11.5     n/a         0      5,922 um2
+eco1_signoff_3         24f903c  record run      +25.1      0       +11.5     n/a         0      5,922 um2
+tile_signoff_6         24f903c  record run      +41.7      0       +10.7     n/a         0      3,566 um2
+tile_release_4         24f903c  release run     +41.7      0       +10.7     n/a         0      3,566 um2
+eco1_release_1         24f903c  release run     +25.1      0       +11.5     n/a         0      5,922 um2
+eco1_drc_draws_1       24f903c  DRC, 4 seeds    n/a        n/a     n/a       n/a         0      n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -69,3 +79,12 @@ flow's own figures after the ECO, not sign-off's.
 Runs tile_release_2 to top_release_3 and the DRC draws were made on the release build of commit
 621958f (``runs/release_1_1.rst``); the draws' window tally is from ``scripts/drc_windows.py`` of
 the commit that records them.
+
+Run eco1_1 is the series of ECO runs on release 1.1's routed top in ``runs/eco1_1.rst``, made on
+the working tree over commits ``90463d6`` to ``c562990``; its row gives run 7, the layout signed
+off, with the flow's own slack and hold, not sign-off's. Run eco1_signoff_1 was made on that working build, whose
+inputs commit ``c562990`` holds, and wrote the ECO's record (committed as ``24f903c``). Runs
+tile_signoff_5 to eco1_drc_draws_1 were made on the clean build of commit ``24f903c``
+(``runs/release_1_2.rst``): the first three inside ``make signoff``, the others alone, one whole
+run at a time. eco1_signoff_2 failed on a bench script that the sign-off command could not start
+(``Text file busy``); eco1_signoff_3 and eco1_release_1 end on the open goal on nets rerouted.
