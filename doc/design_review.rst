@@ -467,8 +467,10 @@ level and stage, with its result where it has run.
        ``scripts/drc_windows.py --touched`` fails while one is undrawn and
        gives each draw's new windows. Further draws ran side by side, each
        with its own ``--out``.
-     - ``runs/eco1_1.rst``, DRC coverage, with the seeds, the windows
-       covered and those left undrawn.
+     - ``runs/eco1_1.rst``, DRC coverage: 16 draws (seeds 2 to 11, 22 to
+       24, 32, 33 and the whole run's) covered 579 of 725 windows and 168 of
+       the 186 touched; the stopping rule was not reached, and the row stays
+       open.
    * - L4-2
      - Mutant 90 (the history read register reloading in every cycle)
        survived, because the project's SRAM model kept its read output

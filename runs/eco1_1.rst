@@ -1,5 +1,5 @@
 ECO 1, run 1: hold and rail flags on release 1.1's top
-=====================================================
+======================================================
 
 ECO 1 adds the per-pin ``LMS_HOLD`` and ``RAIL`` registers (four words at 0x040 to 0x04C) to the
 top, as a patch on release 1.1's routed database. The tile is not touched. The RTL change is
@@ -182,10 +182,40 @@ An earlier series on the working build of the same layout (the whole run eco1_si
 38, 35 and 35 new windows a draw; its folders were lost with the machine before the tally was
 written down in full, so the series was drawn again.
 
-Tally of the first four draws of this series, seeds 2 to 5, before the whole run was added::
+Tally of the whole run's draw (eco1_release_1, in ``build/signoff/txeq_eco1``; the same windows
+as every whole run of this layout) and of 15 further draws, seeds 2 to 11, 22 to 24, 32 and 33,
+in that order (``/var/cache`` log of the tally, excerpt)::
 
-  seed_2: 207 clips on 195 windows, 195 new; seed_3: 188 windows, 79 new; seed_4: 191, 49 new;
-  seed_5: 191, 40 new; each draw: drc pass, 0 violations, 116,334 to 121,107 stock markers
-  covered together: 363 of 725 (50.1%); touched windows: 137 of 186 drawn
+  build/signoff/txeq_eco1: 207 clips on 190 windows, 17 with one cell at most, 190 new
+  seed_2:  195 windows, 78 new    seed_3:  188, 53 new    seed_4:  191, 38 new
+  seed_5:  191, 35 new            seed_6:  198, 35 new    seed_7:  194, 23 new
+  seed_8:  191, 22 new            seed_9:  196, 17 new    seed_10: 197, 17 new
+  seed_11: 193, 12 new            seed_22: 196, 17 new    seed_23: 194, 19 new
+  seed_24: 191, 7 new             seed_32: 197, 9 new     seed_33: 196, 7 new
+  every draw: 207 clips, 0 not placed, drc pass, 0 violations, 116,334 to 124,097 stock markers
+  die 442.368 x 222.210 um: 45 x 23 = 1035 windows, 310 wholly in the notch: 725 counted
+  covered together: 579 of 725 (79.9%)
+  touched windows (build/txeq_eco1/reports/eco1_windows.txt): 168 of 186 drawn
+  touched and not drawn: (6,6) (3,7) (7,7) (3,8) (4,14) (9,14) (5,15) (0,17) (4,17) (5,17)
+    (4,18) (5,18) (6,18) (9,18) (4,19) (5,19) (6,19) (4,21)
 
-Further draws are running; this record is written again with their tally.
+Every draw passed with no marker in a judged rule. The stopping rule of L4-1, four draws in a row
+that add fewer than five new windows between them, was not reached: the last four added 19, 7, 9
+and 7. A draw took 41 to 56 minutes with four side by side (12 to 26 minutes alone on release
+1.1), and the tally about ten core-minutes a draw; the draws were stopped after seed 33 so that the
+release could be recorded. The tally exits 1, as it must, while a touched window is undrawn.
+
+What the 18 touched windows that no draw reached hold (``scripts/window_contents.py --def
+build/txeq_eco1/eco1.def --start build/txeq/final.def`` with the tile's and the memories' LEF)::
+
+  over a tile (100%), no top cell:  (6,6) 68 nets, 1 of the ECO's; (3,7) 40 nets, 1;
+    (7,7) 124 nets, 2; (3,8) 79 nets, 1
+  over the history SRAMs (36 to 100%), no top cell:  (4,14) 88 nets, 16 of the ECO's;
+    (9,14) 66, 1; (5,15) 62, 17; (0,17) 15, 1; (4,17) 37, 16; (5,17) 42, 14; (4,18) 34, 19;
+    (5,18) 38, 12; (6,18) 31, 14; (9,18) 92, 57; (4,19) 33, 17; (5,19) 37, 13; (6,19) 37, 15;
+    (4,21) 139, 6
+
+None of them holds a cell of the ECO, or any top-level cell: what stays undrawn there is the
+top's wiring, rerouted nets among it, over a tile or an SRAM. 146 windows of the L are undrawn in
+all: the 18 above, and 128 untouched ones, over the tiles (rows 1 to 10), along the notch's south
+edge (row 12), and one, (13,15), west of the notch.

@@ -55,7 +55,7 @@ eco1_signoff_3         24f903c  record run      +25.1      0       +11.5     n/a
 tile_signoff_6         24f903c  record run      +41.7      0       +10.7     n/a         0      3,566 um2
 tile_release_4         24f903c  release run     +41.7      0       +10.7     n/a         0      3,566 um2
 eco1_release_1         24f903c  release run     +25.1      0       +11.5     n/a         0      5,922 um2
-eco1_drc_draws_1       24f903c  DRC, 4 seeds    n/a        n/a     n/a       n/a         0      n/a
+eco1_drc_draws_1       24f903c  DRC, 15 seeds   n/a        n/a     n/a       n/a         0      n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the

@@ -16,7 +16,7 @@ signoff THREADS=4`` rebuilt from the committed files the tile, release 1.1's top
 the views of all three, the floorplan and final checks, flat timing, the scan shift and reset
 simulations, the scan descriptions, the model and hand-off checks, both hand-off packages, the
 eight planted faults on the routed layouts, the three whole sign-off runs and the pictures. It
-ran for 84 minutes on a 15-core machine beside two DRC draws of three cores each, and ended with
+ran for 84 minutes on a 15-core machine beside two or three DRC draws of three cores each, and ended with
 an error, for one reason: the ECO's whole run stopped its mutants check when the sign-off command
 could not start a bench script that it had just written (``Text file busy``, see Sign-off
 below). Every other step passed.
@@ -167,8 +167,12 @@ The tile is release 1.1's, unchanged: setup +41.7 ps, hold +10.7 ps, 20.9 mW, IR
 Findings
 --------
 
-* L4-1, DRC windows: see ``runs/eco1_1.rst``, DRC coverage, for the draws, the seeds, the
-  windows covered and those left undrawn.
+* L4-1, DRC windows: the whole run's draw and 15 further seeds (2 to 11, 22 to 24, 32, 33), each
+  with its own ``--out``, all passed with no judged marker and covered 579 of the 725 windows of
+  the L and 168 of the 186 windows that the ECO touches. The 18 touched windows that no draw
+  reached hold no top-level cell, only the top's wiring (1 to 57 of the ECO's nets each) over a
+  tile or an SRAM. The stopping rule was not reached: the last four draws added 19, 7, 9 and 7
+  windows (``runs/eco1_1.rst``, DRC coverage).
 * L4-2, mutant 90: with the platform's read behaviour in the ECO's SRAM model the mutant fails 11
   of the 12 bench runs, and the ECO's configuration plants it as a ``[[fault]]`` that must fail
   the bench; the faults check passed in every ECO whole run. The design passed unchanged.
@@ -183,6 +187,8 @@ What is open
 * The goal on nets rerouted (2,347 against 2,000) after three attempts and a fourth variant; it stands in
   ``signoff/pending``, so the ECO's whole runs end ``SIGNOFF OPEN`` at best and its
   ``--release`` run fails on it. Release 1.2 is not signed off under the release bars.
+* L4-1's stopping rule for the DRC draws (four draws in a row adding fewer than five windows) was
+  not reached, and 18 of the 186 windows that the ECO touches are undrawn (above).
 * The ECO's own ``make signoff`` run in the clean build (eco1_signoff_2) failed on the sign-off
   command's ``Text file busy``, so ``make signoff`` ended with an error; the next two runs on the
   same files passed that check. Nothing in the project can mend it, and it is not listed as
