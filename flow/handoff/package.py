@@ -102,7 +102,10 @@ def main():
             listed.append((os.path.join(level, name), digest(target), os.path.getsize(target)))
 
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+    # The manifests are this target's own output: one written before this one does not make the
+    # packaged files differ from the commit
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                              ":(exclude)doc/handoff_manifest*.txt"], capture_output=True,
                              text=True, check=True).stdout.strip()
     with open(arguments.manifest, "w") as handle:
         handle.write(f"# Hand-off manifest, written by 'make {arguments.target}' (flow/handoff.mk); do not edit\n")
