@@ -196,7 +196,8 @@ drc-draws: $(BUILD)/$(VIEW_STAGE).gds
 
 drc-windows: $(DRC_TOUCHED)
 	@mkdir -p $(REPORTS)
-	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --def $(BUILD)/$(VIEW_STAGE).def \
+	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --cache $(DRC_DRAWS)/window_cache \
+	  --def $(BUILD)/$(VIEW_STAGE).def \
 	  $(if $(DRC_TOUCHED),--touched $(DRC_TOUCHED)) $(wildcard $(SIGNOFF_DIR)) \
 	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
 	  cat $(REPORTS)/drc_windows.txt; exit $$status

@@ -20,10 +20,12 @@ With --def, the die's windows that lie wholly in a placement blockage at its nor
 (the top's notch, outside its L) are not counted, and no run may have more clips with one cell
 at most than there are such windows.
 
-    drc_windows.py [--jobs N] [--def FINAL.def] [--touched WINDOWS] RUN_FOLDER [RUN_FOLDER ...]
+    drc_windows.py [--jobs N] [--cache DIR] [--def FINAL.def] [--touched WINDOWS] RUN_FOLDER [RUN_FOLDER ...]
     drc_windows.py --plant FOLDER
 
-N clips are read side by side (default 4). Each run is also given with the windows that it adds
+N clips are read side by side (default 4). With --cache, each clip's placement is kept in DIR under
+the SHA-256 of this script and the clip, and read from there when both are unchanged, so that a
+tally of many draws reads each clip once. Each run is also given with the windows that it adds
 to the runs before it, in the order given. --touched names a file of windows ("column row", one a
 line) that must all be drawn, such as those that an ECO touched (flow/eco/touched_windows.py). --plant writes a run folder whose clips hold two
 windows' shapes alike, which must fail to be placed. Name each run's folder after its seed; the
@@ -35,6 +37,7 @@ Exit 1 if a folder has no clip or no report, if a clip cannot be placed, or if a
 
 import concurrent.futures
 import glob
+import hashlib
 import json
 import math
 import os
@@ -133,6 +136,34 @@ def window_of(path):
     return result
 
 
+def cached_window_of(task):
+    """window_of, kept in the cache folder under the SHA-256 of this script and of the clip."""
+    path, cache = task
+    if cache is None:
+        return window_of(path)
+    digest = hashlib.sha256()
+    with open(__file__, "rb") as script:
+        digest.update(script.read())
+    with open(path, "rb") as clip:
+        digest.update(clip.read())
+    entry = os.path.join(cache, digest.hexdigest() + ".json")
+    if os.path.exists(entry):
+        with open(entry) as handle:
+            result = json.load(handle)
+        result["grid"] = tuple(result["grid"])
+        if "window" in result:
+            result["window"] = tuple(result["window"])
+        result["path"] = path
+        return result
+    result = window_of(path)
+    if "error" not in result:
+        temporary = f"{entry}.{os.getpid()}"
+        with open(temporary, "w") as handle:
+            json.dump(result, handle)
+        os.replace(temporary, entry)
+    return result
+
+
 def notch_windows(def_path, grid):
     """Windows wholly inside a placement blockage at the die's north-east corner."""
     columns, rows, width, height = grid
@@ -203,9 +234,13 @@ def main():
     jobs = 4
     def_path = None
     touched_path = None
-    while arguments[:1] in (["--jobs"], ["--def"], ["--touched"]) and len(arguments) >= 2:
+    cache = None
+    while arguments[:1] in (["--jobs"], ["--def"], ["--touched"], ["--cache"]) and len(arguments) >= 2:
         if arguments[0] == "--jobs":
             jobs = int(arguments[1])
+        elif arguments[0] == "--cache":
+            cache = arguments[1]
+            os.makedirs(cache, exist_ok=True)
         elif arguments[0] == "--touched":
             touched_path = arguments[1]
         else:
@@ -234,7 +269,7 @@ def main():
             status = 1
             continue
         with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
-            results = list(pool.map(window_of, clips))
+            results = list(pool.map(cached_window_of, [(clip, cache) for clip in clips]))
         windows = set()
         unplaced = 0
         empty = 0
