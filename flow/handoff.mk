@@ -202,8 +202,9 @@ drc-windows: $(DRC_TOUCHED)
 	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
 	  cat $(REPORTS)/drc_windows.txt; exit $$status
 
-# Planted fault: a clip that holds two windows' shapes alike. It must fail.
+# Planted fault: a clip that holds two windows' shapes alike. It must fail, read through the cache
+# as make drc-windows reads clips.
 drc-windows-bad:
 	@mkdir -p $(PLANT_DIR)
 	$(PYTHON_EXE) scripts/drc_windows.py --plant $(PLANT_DIR)/drc_windows
-	$(PYTHON_EXE) scripts/drc_windows.py $(PLANT_DIR)/drc_windows
+	$(PYTHON_EXE) scripts/drc_windows.py --cache $(PLANT_DIR)/drc_windows_cache $(PLANT_DIR)/drc_windows
