@@ -619,7 +619,7 @@ The known limitations are listed below.
        LVS deck, so LVS traces the metal to the cells' pins without
        extracting devices. The SRAMs and register file enter both as their
        LEF pins.
-       On the ECO'd top of release 1.2, 16 draws covered 579 of the 725
-       windows and 168 of the 186 that the ECO touches, all passing; the 18
-       undrawn touched windows hold only the top's wiring over a tile or an
-       SRAM (``runs/eco1_1.rst``, DRC coverage).
+       On the ECO'd top of release 1.2, 42 draws covered 695 of the 725
+       windows and 185 of the 186 that the ECO touches, all passing; the
+       undrawn touched window (5,18) holds only the top's wiring over two
+       history SRAMs (``runs/eco1_1.rst``, DRC coverage).

@@ -173,18 +173,27 @@ The ECO's cells and rerouted nets touch 186 of the 725 windows of the top's L
 (``flow/eco/touched_windows.py``, from the released and the ECO's DEF: 1,119 cells and 2,347
 nets). Sign-off's DRC drew the whole run's windows and those of further seeds, each with
 ``signoff run signoff/txeq_eco1.toml --only drc --seed N -j 3 --out
-build/txeq_eco1/drc_draws/seed_N``, two to four side by side on three cores each, on the clean
-build of commit ``24f903c`` (``runs/release_1_2.rst``). ``scripts/drc_windows.py --def
-build/txeq_eco1/eco1.def --touched build/txeq_eco1/reports/eco1_windows.txt`` tallies them.
+build/txeq_eco1/drc_draws/seed_N`` (``-j 2`` for seeds 100 and 101), two to five side by side, on the clean
+build of commit ``24f903c`` (``runs/release_1_2.rst``). ``scripts/drc_windows.py --cache
+build/txeq_eco1/drc_draws/window_cache --def build/txeq_eco1/eco1.def --touched
+build/txeq_eco1/reports/eco1_windows.txt`` (commit of this record) tallies them.
 
 An earlier series on the working build of the same layout (the whole run eco1_signoff_1 and seeds
 2 to 6) had covered 429 of the 725 windows and 145 of the 186 touched ones, adding 190, 78, 53,
 38, 35 and 35 new windows a draw; its folders were lost with the machine before the tally was
 written down in full, so the series was drawn again.
 
-Tally of the whole run's draw (eco1_release_1, in ``build/signoff/txeq_eco1``; the same windows
-as every whole run of this layout) and of 15 further draws, seeds 2 to 11, 22 to 24, 32 and 33,
-in that order (``/var/cache`` log of the tally, excerpt)::
+The first series on this build (run eco1_drc_draws_1): the whole run's draw
+(eco1_release_1, in ``build/signoff/txeq_eco1``; the same windows as every whole run of this
+layout) and seeds 2 to 11, 22 to 24, 32 and 33, four side by side, 41 to 56 minutes each. It
+covered 579 of the 725 windows and 168 of the 186 touched ones, and its last four draws added 19,
+7, 9 and 7, so the draws went on (run eco1_drc_draws_2): seeds 12 to 21, 25 to 31 and 34 to 40,
+four side by side on three cores each (39 to 49 minutes a draw), and beside them seeds 100 and 101
+on two cores (62 and 63 minutes). The tally reads the draws in the order below, the first series
+first and then the seeds by number, with 100 and 101 last; each clip's window is kept in
+``build/txeq_eco1/drc_draws/window_cache`` as each draw ended, so that the whole tally then took
+six minutes on eight cores.
+Its log, in part (``/var/cache`` copy of the tally's output)::
 
   build/signoff/txeq_eco1: 207 clips on 190 windows, 17 with one cell at most, 190 new
   seed_2:  195 windows, 78 new    seed_3:  188, 53 new    seed_4:  191, 38 new
@@ -192,30 +201,41 @@ in that order (``/var/cache`` log of the tally, excerpt)::
   seed_8:  191, 22 new            seed_9:  196, 17 new    seed_10: 197, 17 new
   seed_11: 193, 12 new            seed_22: 196, 17 new    seed_23: 194, 19 new
   seed_24: 191, 7 new             seed_32: 197, 9 new     seed_33: 196, 7 new
-  every draw: 207 clips, 0 not placed, drc pass, 0 violations, 116,334 to 124,097 stock markers
+  seed_12: 192, 12 new            seed_13: 194, 8 new     seed_14: 192, 11 new
+  seed_15: 192, 1 new             seed_16: 192, 7 new     seed_17: 196, 6 new
+  seed_18: 199, 2 new             seed_19: 196, 7 new     seed_20: 194, 5 new
+  seed_21: 198, 5 new             seed_25: 194, 9 new     seed_26: 195, 5 new
+  seed_27: 193, 4 new             seed_28: 195, 6 new     seed_29: 191, 5 new
+  seed_30: 197, 0 new             seed_31: 193, 4 new     seed_34: 197, 4 new
+  seed_35: 196, 6 new             seed_36: 191, 2 new     seed_37: 195, 2 new
+  seed_38: 195, 2 new             seed_39: 193, 0 new     seed_40: 198, 1 new
+  seed_100: 190, 1 new            seed_101: 196, 1 new
+  every draw: 207 clips, 0 not placed, drc pass, 0 violations, 116,334 to 124,847 stock markers
   die 442.368 x 222.210 um: 45 x 23 = 1035 windows, 310 wholly in the notch: 725 counted
-  covered together: 579 of 725 (79.9%)
-  touched windows (build/txeq_eco1/reports/eco1_windows.txt): 168 of 186 drawn
-  touched and not drawn: (6,6) (3,7) (7,7) (3,8) (4,14) (9,14) (5,15) (0,17) (4,17) (5,17)
-    (4,18) (5,18) (6,18) (9,18) (4,19) (5,19) (6,19) (4,21)
+  covered together: 695 of 725 (95.9%)
+  touched windows (build/txeq_eco1/reports/eco1_windows.txt): 185 of 186 drawn
+  touched and not drawn: (5,18)
+  exit 1
 
-Every draw passed with no marker in a judged rule. The stopping rule of L4-1, four draws in a row
-that add fewer than five new windows between them, was not reached: the last four added 19, 7, 9
-and 7. A draw took 41 to 56 minutes with four side by side (12 to 26 minutes alone on release
-1.1), and the tally about ten core-minutes a draw; the draws were stopped after seed 33 so that the
-release could be recorded. The tally exits 1, as it must, while a touched window is undrawn.
+All 42 draws (the whole run and 41 seeds) passed with no marker in a judged rule. The stopping
+rule of L4-1, four draws in a row that add fewer than five new windows between them, was reached
+with seed 100: seeds 38, 39, 40 and 100 added 2, 0, 1 and 1 (and the last four, 39 to 101, added
+0, 1, 1 and 1). One touched window was never drawn, (5,18), so the tally exits 1, as it must while
+a touched window is undrawn, and the other half of the rule is not met.
 
-What the 18 touched windows that no draw reached hold (``scripts/window_contents.py --def
-build/txeq_eco1/eco1.def --start build/txeq/final.def`` with the tile's and the memories' LEF)::
+What the undrawn windows hold (``scripts/window_contents.py --def build/txeq_eco1/eco1.def
+--start build/txeq/final.def`` with the tile's and the memories' LEF; ``/var/cache`` copy)::
 
-  over a tile (100%), no top cell:  (6,6) 68 nets, 1 of the ECO's; (3,7) 40 nets, 1;
-    (7,7) 124 nets, 2; (3,8) 79 nets, 1
-  over the history SRAMs (36 to 100%), no top cell:  (4,14) 88 nets, 16 of the ECO's;
-    (9,14) 66, 1; (5,15) 62, 17; (0,17) 15, 1; (4,17) 37, 16; (5,17) 42, 14; (4,18) 34, 19;
-    (5,18) 38, 12; (6,18) 31, 14; (9,18) 92, 57; (4,19) 33, 17; (5,19) 37, 13; (6,19) 37, 15;
-    (4,21) 139, 6
+  (5,18) (49.2, 173.9) to (59.0, 183.6) um: macros fakeram_256x128 36%, fakeram_256x128 60%;
+    0 logic cells, 0 fill/decap/tap; 38 nets pass; ECO: 0 cells, 12 nets
+  over a tile (52 to 100%), no top cell but fill in (5,4), none of the ECO's:
+    (2,1) 0 nets; (20,1) 67; (37,1) 64; (40,1) 49; (4,3) 0; (5,4) 1; (44,4) 2; (2,5) 0;
+    (38,5) 5; (2,6) 4; (31,6) 78; (32,6) 64; (37,6) 61; (37,7) 20; (38,7) 9; (40,7) 31;
+    (31,8) 28; (32,8) 20; (40,8) 29; (0,9) 44; (32,9) 20; (37,9) 22; (29,10) 42; (30,10) 45;
+    (34,10) 46
+  along the notch's south edge, fill only: (31,12) 1 net; (35,12) 0; (38,12) 0
+  west of the notch, fill only: (13,15) 8 nets
 
-None of them holds a cell of the ECO, or any top-level cell: what stays undrawn there is the
-top's wiring, rerouted nets among it, over a tile or an SRAM. 146 windows of the L are undrawn in
-all: the 18 above, and 128 untouched ones, over the tiles (rows 1 to 10), along the notch's south
-edge (row 12), and one, (13,15), west of the notch.
+The one touched window left lies over two history SRAMs (96% of it) and the gap between them,
+with 38 of the top's nets passing over, 12 of them rerouted by the ECO, and no cell at all; a draw picks it
+rarely, since sign-off's draw favours windows with more shapes, and 41 seeds did not pick it.

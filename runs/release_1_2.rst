@@ -167,12 +167,13 @@ The tile is release 1.1's, unchanged: setup +41.7 ps, hold +10.7 ps, 20.9 mW, IR
 Findings
 --------
 
-* L4-1, DRC windows: the whole run's draw and 15 further seeds (2 to 11, 22 to 24, 32, 33), each
-  with its own ``--out``, all passed with no judged marker and covered 579 of the 725 windows of
-  the L and 168 of the 186 windows that the ECO touches. The 18 touched windows that no draw
-  reached hold no top-level cell, only the top's wiring (1 to 57 of the ECO's nets each) over a
-  tile or an SRAM. The stopping rule was not reached: the last four draws added 19, 7, 9 and 7
-  windows (``runs/eco1_1.rst``, DRC coverage).
+* L4-1, DRC windows: the whole run's draw and 41 further seeds (2 to 40, 100 and 101),
+  each with its own ``--out``, all passed with no judged marker and covered 695 of the 725
+  windows of the L and 185 of the 186 windows that the ECO touches (runs eco1_drc_draws_1 and
+  eco1_drc_draws_2). The stopping rule was reached: seeds 38, 39, 40 and 100 added 2, 0, 1 and
+  1 windows. The one touched window that no draw reached, (5,18), holds no cell, only 38 of the
+  top's nets (12 of them the ECO's) over two history SRAMs (``runs/eco1_1.rst``, DRC
+  coverage).
 * L4-2, mutant 90: with the platform's read behaviour in the ECO's SRAM model the mutant fails 11
   of the 12 bench runs, and the ECO's configuration plants it as a ``[[fault]]`` that must fail
   the bench; the faults check passed in every ECO whole run. The design passed unchanged.
@@ -187,8 +188,8 @@ What is open
 * The goal on nets rerouted (2,347 against 2,000) after three attempts and a fourth variant; it stands in
   ``signoff/pending``, so the ECO's whole runs end ``SIGNOFF OPEN`` at best and its
   ``--release`` run fails on it. Release 1.2 is not signed off under the release bars.
-* L4-1's stopping rule for the DRC draws (four draws in a row adding fewer than five windows) was
-  not reached, and 18 of the 186 windows that the ECO touches are undrawn (above).
+* L4-1: one of the 186 windows that the ECO touches, (5,18), is undrawn after 42 draws, though
+  the stopping rule for the draws was reached (above).
 * The ECO's own ``make signoff`` run in the clean build (eco1_signoff_2) failed on the sign-off
   command's ``Text file busy``, so ``make signoff`` ended with an error; the next two runs on the
   same files passed that check. Nothing in the project can mend it, and it is not listed as
@@ -202,4 +203,5 @@ Noticed
 
 * The second hand-off package's manifest says ``with uncommitted changes``: ``make handoff``
   writes ``doc/handoff_manifest.txt`` first, and the ECO's package then finds that file changed.
-  The package's files are not affected.
+  The package's files are not affected. Since commit ``982c4cc`` the package leaves the manifests,
+  its own output, out of that test; the manifest of this record was written before it.
