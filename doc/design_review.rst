@@ -467,8 +467,8 @@ level and stage, with its result where it has run.
        ``scripts/drc_windows.py --touched`` fails while one is undrawn and
        gives each draw's new windows. Further draws ran side by side, each
        with its own ``--out``.
-     - ``runs/eco1_1.rst``, DRC coverage: 42 draws (the whole run's and
-       seeds 2 to 40, 100, 101) covered 695 of 725 windows and 185 of the
+     - ``runs/eco1_1.rst``, DRC coverage: 46 draws (the whole run's and
+       seeds 2 to 44, 100, 101) covered 699 of 725 windows and 185 of the
        186 touched, all passing; the stopping rule was reached (seeds 38, 39,
        40, 100 added 4). The touched window (5,18), over two history SRAMs
        with 12 of the ECO's nets and no cell, was never drawn, so the row

@@ -189,8 +189,9 @@ layout) and seeds 2 to 11, 22 to 24, 32 and 33, four side by side, 41 to 56 minu
 covered 579 of the 725 windows and 168 of the 186 touched ones, and its last four draws added 19,
 7, 9 and 7, so the draws went on (run eco1_drc_draws_2): seeds 12 to 21, 25 to 31 and 34 to 40,
 four side by side on three cores each (39 to 49 minutes a draw), and beside them seeds 100 and 101
-on two cores (62 and 63 minutes). The tally reads the draws in the order below, the first series
-first and then the seeds by number, with 100 and 101 last; each clip's window is kept in
+on two cores (62 and 63 minutes); then, with the stopping rule reached and (5,18) undrawn, seeds
+41 to 44 (41 to 42 minutes). The tally reads the draws in the order below, the first series
+first and then the seeds by number, with 100 and 101 before 41 to 44, in the order they ended; each clip's window is kept in
 ``build/txeq_eco1/drc_draws/window_cache`` as each draw ended, so that the whole tally then took
 six minutes on eight cores.
 Its log, in part (``/var/cache`` copy of the tally's output)::
@@ -209,18 +210,19 @@ Its log, in part (``/var/cache`` copy of the tally's output)::
   seed_30: 197, 0 new             seed_31: 193, 4 new     seed_34: 197, 4 new
   seed_35: 196, 6 new             seed_36: 191, 2 new     seed_37: 195, 2 new
   seed_38: 195, 2 new             seed_39: 193, 0 new     seed_40: 198, 1 new
-  seed_100: 190, 1 new            seed_101: 196, 1 new
+  seed_100: 190, 1 new            seed_101: 196, 1 new            seed_41: 194, 1 new
+  seed_42: 191, 0 new             seed_43: 193, 2 new             seed_44: 193, 1 new
   every draw: 207 clips, 0 not placed, drc pass, 0 violations, 116,334 to 124,847 stock markers
   die 442.368 x 222.210 um: 45 x 23 = 1035 windows, 310 wholly in the notch: 725 counted
-  covered together: 695 of 725 (95.9%)
+  covered together: 699 of 725 (96.4%)
   touched windows (build/txeq_eco1/reports/eco1_windows.txt): 185 of 186 drawn
   touched and not drawn: (5,18)
   exit 1
 
-All 42 draws (the whole run and 41 seeds) passed with no marker in a judged rule. The stopping
+All 46 draws (the whole run and 45 seeds) passed with no marker in a judged rule. The stopping
 rule of L4-1, four draws in a row that add fewer than five new windows between them, was reached
-with seed 100: seeds 38, 39, 40 and 100 added 2, 0, 1 and 1 (and the last four, 39 to 101, added
-0, 1, 1 and 1). One touched window was never drawn, (5,18), so the tally exits 1, as it must while
+with seed 100: seeds 38, 39, 40 and 100 added 2, 0, 1 and 1 (and the last four, 41 to 44, added
+1, 0, 2 and 1). One touched window was never drawn, (5,18), so the tally exits 1, as it must while
 a touched window is undrawn, and the other half of the rule is not met.
 
 What the undrawn windows hold (``scripts/window_contents.py --def build/txeq_eco1/eco1.def
@@ -230,12 +232,11 @@ What the undrawn windows hold (``scripts/window_contents.py --def build/txeq_eco
     0 logic cells, 0 fill/decap/tap; 38 nets pass; ECO: 0 cells, 12 nets
   over a tile (52 to 100%), no top cell but fill in (5,4), none of the ECO's:
     (2,1) 0 nets; (20,1) 67; (37,1) 64; (40,1) 49; (4,3) 0; (5,4) 1; (44,4) 2; (2,5) 0;
-    (38,5) 5; (2,6) 4; (31,6) 78; (32,6) 64; (37,6) 61; (37,7) 20; (38,7) 9; (40,7) 31;
-    (31,8) 28; (32,8) 20; (40,8) 29; (0,9) 44; (32,9) 20; (37,9) 22; (29,10) 42; (30,10) 45;
-    (34,10) 46
+    (2,6) 4; (31,6) 78; (32,6) 64; (37,6) 61; (37,7) 20; (40,7) 31; (31,8) 28; (0,9) 44;
+    (32,9) 20; (37,9) 22; (29,10) 42; (30,10) 45; (34,10) 46
   along the notch's south edge, fill only: (31,12) 1 net; (35,12) 0; (38,12) 0
   west of the notch, fill only: (13,15) 8 nets
 
 The one touched window left lies over two history SRAMs (96% of it) and the gap between them,
 with 38 of the top's nets passing over, 12 of them rerouted by the ECO, and no cell at all; a draw picks it
-rarely, since sign-off's draw favours windows with more shapes, and 41 seeds did not pick it.
+rarely, since sign-off's draw favours windows with more shapes, and 45 seeds did not pick it.

@@ -56,7 +56,7 @@ tile_signoff_6         24f903c  record run      +41.7      0       +10.7     n/a
 tile_release_4         24f903c  release run     +41.7      0       +10.7     n/a         0      3,566 um2
 eco1_release_1         24f903c  release run     +25.1      0       +11.5     n/a         0      5,922 um2
 eco1_drc_draws_1       24f903c  DRC, 15 seeds   n/a        n/a     n/a       n/a         0      n/a
-eco1_drc_draws_2       24f903c  DRC, 26 seeds   n/a        n/a     n/a       n/a         0      n/a
+eco1_drc_draws_2       24f903c  DRC, 30 seeds   n/a        n/a     n/a       n/a         0      n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the

@@ -167,8 +167,8 @@ The tile is release 1.1's, unchanged: setup +41.7 ps, hold +10.7 ps, 20.9 mW, IR
 Findings
 --------
 
-* L4-1, DRC windows: the whole run's draw and 41 further seeds (2 to 40, 100 and 101),
-  each with its own ``--out``, all passed with no judged marker and covered 695 of the 725
+* L4-1, DRC windows: the whole run's draw and 45 further seeds (2 to 44, 100 and 101),
+  each with its own ``--out``, all passed with no judged marker and covered 699 of the 725
   windows of the L and 185 of the 186 windows that the ECO touches (runs eco1_drc_draws_1 and
   eco1_drc_draws_2). The stopping rule was reached: seeds 38, 39, 40 and 100 added 2, 0, 1 and
   1 windows. The one touched window that no draw reached, (5,18), holds no cell, only 38 of the
@@ -188,7 +188,7 @@ What is open
 * The goal on nets rerouted (2,347 against 2,000) after three attempts and a fourth variant; it stands in
   ``signoff/pending``, so the ECO's whole runs end ``SIGNOFF OPEN`` at best and its
   ``--release`` run fails on it. Release 1.2 is not signed off under the release bars.
-* L4-1: one of the 186 windows that the ECO touches, (5,18), is undrawn after 42 draws, though
+* L4-1: one of the 186 windows that the ECO touches, (5,18), is undrawn after 46 draws, though
   the stopping rule for the draws was reached (above).
 * The ECO's own ``make signoff`` run in the clean build (eco1_signoff_2) failed on the sign-off
   command's ``Text file busy``, so ``make signoff`` ended with an error; the next two runs on the
