@@ -466,13 +466,17 @@ level and stage, with its result where it has run.
        windows that the ECO's cells and rerouted nets touch, and
        ``scripts/drc_windows.py --touched`` fails while one is undrawn and
        gives each draw's new windows. Further draws ran side by side, each
-       with its own ``--out``.
+       with its own ``--out``. ``scripts/drc_seed_search.py`` finds, from a
+       draw's clips alone, the seeds whose draw holds a given window; the
+       seeds found were then drawn whole.
      - ``runs/eco1_1.rst``, DRC coverage: 46 draws (the whole run's and
        seeds 2 to 44, 100, 101) covered 699 of 725 windows and 185 of the
        186 touched, all passing; the stopping rule was reached (seeds 38, 39,
        40, 100 added 4). The touched window (5,18), over two history SRAMs
-       with 12 of the ECO's nets and no cell, was never drawn, so the row
-       stays open.
+       with 12 of the ECO's nets and no cell, came up in 2 of 88 searched
+       seeds; with 14 further draws (run eco1_drc_draws_3, seed 84 among
+       them) all 60 draws passed and drew all 725 windows and all 186
+       touched.
    * - L4-2
      - Mutant 90 (the history read register reloading in every cycle)
        survived, because the project's SRAM model kept its read output

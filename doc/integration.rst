@@ -619,7 +619,7 @@ The known limitations are listed below.
        LVS deck, so LVS traces the metal to the cells' pins without
        extracting devices. The SRAMs and register file enter both as their
        LEF pins.
-       On the ECO'd top of release 1.2, 46 draws covered 699 of the 725
-       windows and 185 of the 186 that the ECO touches, all passing; the
-       undrawn touched window (5,18) holds only the top's wiring over two
-       history SRAMs (``runs/eco1_1.rst``, DRC coverage).
+       On the ECO'd top of release 1.2, 60 draws drew all 725 windows,
+       the 186 that the ECO touches among them, all passing; the last 14
+       seeds were chosen by a search of their draws' clips
+       (``scripts/drc_seed_search.py``, ``runs/eco1_1.rst``, DRC coverage).

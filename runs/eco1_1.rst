@@ -223,7 +223,8 @@ All 46 draws (the whole run and 45 seeds) passed with no marker in a judged rule
 rule of L4-1, four draws in a row that add fewer than five new windows between them, was reached
 with seed 100: seeds 38, 39, 40 and 100 added 2, 0, 1 and 1 (and the last four, 41 to 44, added
 1, 0, 2 and 1). One touched window was never drawn, (5,18), so the tally exits 1, as it must while
-a touched window is undrawn, and the other half of the rule is not met.
+a touched window is undrawn, and after these 46 draws the other half of the rule was not met (see
+below).
 
 What the undrawn windows hold (``scripts/window_contents.py --def build/txeq_eco1/eco1.def
 --start build/txeq/final.def`` with the tile's and the memories' LEF; ``/var/cache`` copy)::
@@ -240,3 +241,46 @@ What the undrawn windows hold (``scripts/window_contents.py --def build/txeq_eco
 The one touched window left lies over two history SRAMs (96% of it) and the gap between them,
 with 38 of the top's nets passing over, 12 of them rerouted by the ECO, and no cell at all; a draw picks it
 rarely, since sign-off's draw favours windows with more shapes, and 45 seeds did not pick it.
+
+Seed search and the last windows (run eco1_drc_draws_3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC cannot be asked for a window, but each seed gives the same draw every time, and a
+run writes the clips of all its windows within about four minutes of its start, before its deck
+runs on them. ``scripts/drc_seed_search.py`` (``make LEVEL=txeq_eco1 drc-seed-search
+DRC_WANT="5_18 ..."``) starts the DRC of each seed with one thread in a folder of its own, stops the
+run once its deck has started, places the clips with ``drc_windows.py`` and prints the seeds whose
+draw holds a wanted window. A stopped run's verdict counts for nothing: each seed it finds is then
+drawn whole, and only whole draws are tallied. Given a window in the notch, which no draw can
+hold, it prints no seed and exits 1 (seed 45, ``--want "44 22"``).
+
+On the same clean build, it searched seeds 45 to 99 and 102 to 134 (88 seeds, 9 to 11 minutes each,
+3 to 14 side by side). (5,18) was in the draws of seeds 72 and 84 alone; (2,1), (31,12) and (34,10)
+were each in one draw (seeds 68, 129 and 131), and each of the other 22 undrawn windows in 2 to 13
+of the 88 draws. Seed 84 (which also holds (30,10) and (40,7)) and eleven seeds chosen from the
+first 42 searched, each adding the most undrawn windows, cover all of them but (31,12) and (34,10):
+84, 55, 68, 77, 69, 51, 73, 62, 70, 86, 59 and 78. They were drawn whole, each with ``signoff run
+signoff/txeq_eco1.toml --only drc --seed N -j 3 --out build/txeq_eco1/drc_draws/seed_N``, four side
+by side (37 to 42 minutes a draw), and then 129 and 131 with ``-j 7``, two side by side (18
+minutes). For seeds 55, 68, 77 and 84 the whole draw's windows were compared with the search's: the
+same windows.
+The tally of all 60 draws (the order of the first two series, then the
+third's), in part (``/var/cache`` copy of its output)::
+
+  ... the 46 draws of eco1_drc_draws_1 and eco1_drc_draws_2, as above ...
+  seed_84: 198 windows, 3 new     seed_55: 196, 4 new     seed_68: 192, 3 new
+  seed_77: 197, 3 new             seed_69: 194, 2 new     seed_51: 193, 2 new
+  seed_73: 196, 2 new             seed_62: 192, 1 new     seed_70: 187, 1 new
+  seed_86: 191, 1 new             seed_59: 191, 1 new     seed_78: 195, 1 new
+  seed_129: 191, 1 new            seed_131: 194, 1 new
+  every draw: 207 clips, 0 not placed, drc pass, 0 violations, 116,334 to 125,408 stock markers
+  die 442.368 x 222.210 um: 45 x 23 = 1035 windows, 310 wholly in the notch: 725 counted
+  covered together: 725 of 725 (100.0%)
+  touched windows (build/txeq_eco1/reports/eco1_windows.txt): 186 of 186 drawn
+  exit 0
+
+All 60 draws (the whole run and 59 seeds) passed with no marker in a judged rule, and together
+they drew every window of the top's L, so both halves of L4-1 are met: the stopping rule (reached
+at seed 100) and every touched window drawn at least once, (5,18) by seed 84. The search picks
+seeds by what they draw, so the 14 draws of this series are not a random sample of windows; the
+coverage figure is what they drew, and each draw is a whole sign-off DRC run of its own.

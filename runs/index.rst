@@ -57,6 +57,7 @@ tile_release_4         24f903c  release run     +41.7      0       +10.7     n/a
 eco1_release_1         24f903c  release run     +25.1      0       +11.5     n/a         0      5,922 um2
 eco1_drc_draws_1       24f903c  DRC, 15 seeds   n/a        n/a     n/a       n/a         0      n/a
 eco1_drc_draws_2       24f903c  DRC, 30 seeds   n/a        n/a     n/a       n/a         0      n/a
+eco1_drc_draws_3       24f903c  DRC, 14 seeds   n/a        n/a     n/a       n/a         0      n/a
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -85,9 +86,11 @@ Run eco1_1 is the series of ECO runs on release 1.1's routed top in ``runs/eco1_
 the working tree over commits ``90463d6`` to ``c562990``; its row gives run 7, the layout signed
 off, with the flow's own slack and hold, not sign-off's. Run eco1_signoff_1 was made on that working build, whose
 inputs commit ``c562990`` holds, and wrote the ECO's record (committed as ``24f903c``). Runs
-tile_signoff_5 to eco1_drc_draws_2 were made on the clean build of commit ``24f903c``
+tile_signoff_5 to eco1_drc_draws_3 were made on the clean build of commit ``24f903c``
 (``runs/release_1_2.rst``): the first three inside ``make signoff``, the others alone, one whole
 run at a time. eco1_signoff_2 failed on a bench script that the sign-off command could not start
 (``Text file busy``); eco1_signoff_3 and eco1_release_1 end on the open goal on nets rerouted. The window tally of
-both draw series is from ``scripts/drc_windows.py`` of the commit that records eco1_drc_draws_2,
-with its cache of placed clips.
+the first two draw series is from ``scripts/drc_windows.py`` of the commit that records
+eco1_drc_draws_2, with its cache of placed clips; the seeds of eco1_drc_draws_3 were chosen by
+``scripts/drc_seed_search.py`` of commit ``eca9c6a``, from 88 runs stopped once their deck had
+started, and its tally of all 60 draws is from the same ``drc_windows.py``.

@@ -171,9 +171,11 @@ Findings
   each with its own ``--out``, all passed with no judged marker and covered 699 of the 725
   windows of the L and 185 of the 186 windows that the ECO touches (runs eco1_drc_draws_1 and
   eco1_drc_draws_2). The stopping rule was reached: seeds 38, 39, 40 and 100 added 2, 0, 1 and
-  1 windows. The one touched window that no draw reached, (5,18), holds no cell, only 38 of the
-  top's nets (12 of them the ECO's) over two history SRAMs (``runs/eco1_1.rst``, DRC
-  coverage).
+  1 windows. The touched window left, (5,18), holds no cell, only 38 of the top's nets (12 of
+  them the ECO's) over two history SRAMs. A search of 88 seeds by their draws' clips found it in
+  the draws of seeds 72 and 84; 14 seeds chosen by the search (84 first) were drawn whole (run
+  eco1_drc_draws_3). All 60 draws passed and drew all 725 windows and all 186 touched
+  (``runs/eco1_1.rst``, DRC coverage).
 * L4-2, mutant 90: with the platform's read behaviour in the ECO's SRAM model the mutant fails 11
   of the 12 bench runs, and the ECO's configuration plants it as a ``[[fault]]`` that must fail
   the bench; the faults check passed in every ECO whole run. The design passed unchanged.
@@ -188,8 +190,6 @@ What is open
 * The goal on nets rerouted (2,347 against 2,000) after three attempts and a fourth variant; it stands in
   ``signoff/pending``, so the ECO's whole runs end ``SIGNOFF OPEN`` at best and its
   ``--release`` run fails on it. Release 1.2 is not signed off under the release bars.
-* L4-1: one of the 186 windows that the ECO touches, (5,18), is undrawn after 46 draws, though
-  the stopping rule for the draws was reached (above).
 * The ECO's own ``make signoff`` run in the clean build (eco1_signoff_2) failed on the sign-off
   command's ``Text file busy``, so ``make signoff`` ended with an error; the next two runs on the
   same files passed that check. Nothing in the project can mend it, and it is not listed as
