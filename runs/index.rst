@@ -58,6 +58,9 @@ eco1_release_1         24f903c  release run     +25.1      0       +11.5     n/a
 eco1_drc_draws_1       24f903c  DRC, 15 seeds   n/a        n/a     n/a       n/a         0      n/a
 eco1_drc_draws_2       24f903c  DRC, 30 seeds   n/a        n/a     n/a       n/a         0      n/a
 eco1_drc_draws_3       24f903c  DRC, 14 seeds   n/a        n/a     n/a       n/a         0      n/a
+tile_signoff_7         114ad73  whole sign-off  +41.7      0       +10.7     n/a         0      3,566 um2
+top_signoff_7          114ad73  whole sign-off  +37.6      0       +10.0     n/a         0      5,852 um2
+eco1_signoff_4         114ad73  whole sign-off  +25.1      0       +11.5     n/a         0      5,922 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -93,4 +96,6 @@ run at a time. eco1_signoff_2 failed on a bench script that the sign-off command
 the first two draw series is from ``scripts/drc_windows.py`` of the commit that records
 eco1_drc_draws_2, with its cache of placed clips; the seeds of eco1_drc_draws_3 were chosen by
 ``scripts/drc_seed_search.py`` of commit ``eca9c6a``, from 88 runs stopped once their deck had
-started, and its tally of all 60 draws is from the same ``drc_windows.py``.
+started, and its tally of all 60 draws is from the same ``drc_windows.py``. Runs tile_signoff_7,
+top_signoff_7 and eco1_signoff_4 were made inside ``make signoff`` on a second clean build, of
+commit ``114ad73``, whose GDS files have the same SHA-256 (``runs/release_1_2.rst``).

@@ -115,6 +115,27 @@ Release runs, alone, one at a time, on the same build with the locked limits bes
   nets rerouted is the only one: lock (2 of 2), record (17 of 17), ``[frozen]``, mutants, faults,
   DRC and every other check passed, with the figures of eco1_signoff_3.
 
+Second clean build (commit ``114ad73``)
+---------------------------------------
+
+Commit ``114ad73`` (release 1.2's build inputs, with the DRC window scripts and records that came
+after ``24f903c``) was cloned and built in the same way, with an empty ``build/`` and the locked
+limits and sources beside the clone: ``make signoff THREADS=4`` ran for 63 minutes on the
+15-core machine (beside a CI run for its first 35) and ended without an error. Every own check
+passed, and the three GDS files came out with the SHA-256 above (tile ``fcd356d8...``, top
+``970781a0...``, ECO'd top ``c40c0cb4...``). Every file of both hand-off packages has the SHA-256
+of the committed manifests; ``doc/handoff_manifest_eco1.txt`` is now the one this build wrote,
+whose commit line names ``114ad73`` and no longer says "with uncommitted changes" (the line
+that the earlier build wrote, from the fix of commit ``982c4cc``). Its whole runs (``/var/cache``
+log of ``make signoff``), with the figures of the first clean build:
+
+* tile_signoff_7: ``SIGNOFF PASS txeq_tile: 29 passed``; lock and record among them.
+* top_signoff_7 (release 1.1's top): ``SIGNOFF PASS txeq: 31 passed``; lock and record among
+  them.
+* eco1_signoff_4: ``SIGNOFF OPEN txeq_eco1 (not signed off): 32 passed; open: goals``; lock,
+  record, ``[frozen]``, mutants and faults among the passed; the goal on nets rerouted (2,347
+  against 2,000) is the open item, as before.
+
 Estimate against result
 -----------------------
 
@@ -190,8 +211,9 @@ What is open
 * The goal on nets rerouted (2,347 against 2,000) after three attempts and a fourth variant; it stands in
   ``signoff/pending``, so the ECO's whole runs end ``SIGNOFF OPEN`` at best and its
   ``--release`` run fails on it. Release 1.2 is not signed off under the release bars.
-* The ECO's own ``make signoff`` run in the clean build (eco1_signoff_2) failed on the sign-off
-  command's ``Text file busy``, so ``make signoff`` ended with an error; the next two runs on the
+* The ECO's own ``make signoff`` run in the first clean build (eco1_signoff_2) failed on the
+  sign-off command's ``Text file busy``, so ``make signoff`` ended with an error there (the
+  second clean build, of ``114ad73``, ended without one); the next two runs on the
   same files passed that check. Nothing in the project can mend it, and it is not listed as
   pending, since no check of the last runs fails on it.
 * As in release 1.1: the SRAM and register file timing is typical only and their power
@@ -204,4 +226,6 @@ Noticed
 * The second hand-off package's manifest says ``with uncommitted changes``: ``make handoff``
   writes ``doc/handoff_manifest.txt`` first, and the ECO's package then finds that file changed.
   The package's files are not affected. Since commit ``982c4cc`` the package leaves the manifests,
-  its own output, out of that test; the manifest of this record was written before it.
+  its own output, out of that test; the manifest of this record was written before it, and the
+  committed one is now that of the second clean build (commit ``114ad73``), the same in every
+  file's SHA-256.
