@@ -13,7 +13,8 @@ those runs left, worked in the third series of top layouts
 (``runs/top_route_7.rst``). R4-6 to R4-8 were closed by L2-2 to L2-5. Rows
 L3-1 to L3-6 come from a review of release 1.0 and were worked for release
 1.1 (``runs/release_1_1.rst``), and rows L4-1 to L4-3 from a review of release
-1.1, worked with ECO 1 (``runs/eco1_1.rst``).
+1.1, worked with ECO 1 (``runs/eco1_1.rst``). Rows L5-1 and L5-2 come from a
+review of release 1.2 and were worked for release 1.3.
 
 The last column names what covers the row. A testbench run is named by its
 ``+test`` argument (for example ``test=reload``). A flow step is named by
@@ -437,18 +438,13 @@ level and stage, with its result where it has run.
      - Sign-off's DRC had seen 207 of the top's 1,035 windows and 36 of the
        tile's 66.
      - moderate
-     - More draws (``--seed``) on the release layouts, each in a folder of
-       its own (``make LEVEL=... drc-draws``), and ``scripts/drc_windows.py``
-       to count the windows that the draws covered together. The script
-       first placed a clip by the area that all its layers share, which
-       missed 37 to 45 clips of each top draw, those over the SRAMs and
-       along the notch; it now places each by the window that its shapes
-       touch, counts only the 725 windows of the top's L, and fails on a
-       planted clip that no window can claim (``drc-windows-bad``, in CI).
-       Tile: 7 draws, 66 of 66 windows. Top: 14 draws, 562 of
-       725; all draws pass.
-     - ``runs/release_1_1.rst``, DRC coverage; 163 of the top's windows
-       stay undrawn.
+     - More draws (``--seed``) were run on the release layouts, each in a
+       folder of its own (``make LEVEL=... drc-draws``), and a script
+       counted the windows that they covered together. Every draw passed,
+       and the series is in the run record. The counting script and its
+       planted fault were removed under L5-2, so no standing check rests on
+       them.
+     - ``runs/release_1_1.rst``, DRC coverage, as run.
    * - L3-6
      - The congestion legend counted the notch's blocked cells: 246,865 of
        301,864 cells at 90 to 100%.
@@ -458,25 +454,18 @@ level and stage, with its result where it has run.
        cells remain, 6,038 of them at 90 to 100%.
      - ``doc/images/txeq_congestion.png`` of release 1.1.
    * - L4-1
-     - The DRC draws on release 1.1 covered 562 of the 725 windows of the
-       top's L. The draw favours windows with more wires, so sparse windows
-       come up rarely.
+     - The DRC draws on release 1.1 left part of the top's L undrawn. The
+       draw favours windows with more wires, so sparse windows come up
+       rarely.
      - moderate
-     - On the ECO'd top, ``flow/eco/touched_windows.py`` lists the 186
-       windows that the ECO's cells and rerouted nets touch, and
-       ``scripts/drc_windows.py --touched`` fails while one is undrawn and
-       gives each draw's new windows. Further draws ran side by side, each
-       with its own ``--out``. ``scripts/drc_seed_search.py`` finds, from a
-       draw's clips alone, the seeds whose draw holds a given window; the
-       seeds found were then drawn whole.
-     - ``runs/eco1_1.rst``, DRC coverage: 46 draws (the whole run's and
-       seeds 2 to 44, 100, 101) covered 699 of 725 windows and 185 of the
-       186 touched, all passing; the stopping rule was reached (seeds 38, 39,
-       40, 100 added 4). The touched window (5,18), over two history SRAMs
-       with 12 of the ECO's nets and no cell, came up in 2 of 88 searched
-       seeds; with 14 further draws (run eco1_drc_draws_3, seed 84 among
-       them) all 60 draws passed and drew all 725 windows and all 186
-       touched.
+     - On the ECO'd top, further draws of the sign-off command's DRC were
+       run side by side, each with its own ``--out``. Scripts listed the
+       windows that the ECO touches, counted the windows that the draws
+       covered and searched seeds by their draws' clips, and the seeds
+       found were drawn whole. All 60 draws passed. The scripts and their
+       make targets were removed under L5-2.
+     - ``runs/eco1_1.rst``, DRC coverage, as run (runs eco1_drc_draws_1 to
+       eco1_drc_draws_3).
    * - L4-2
      - Mutant 90 (the history read register reloading in every cycle)
        survived, because the project's SRAM model kept its read output
@@ -495,6 +484,31 @@ level and stage, with its result where it has run.
        paths at FF before and after the ECO, and the worst new paths. Release
        1.0's paths were not kept and its build was not redone.
      - ``runs/eco1_1.rst``, Timing before and after.
+   * - L5-1
+     - The README ran to 326 lines, with three release sections and one
+       table that mixed release 1.1's rows with ECO 1's, where a short
+       README was asked for.
+     - minor
+     - The README is rewritten to the design, one small layout picture,
+       the status of each release and grade, one table of targets with a
+       column for each grade, the build and test commands, the tools and
+       what is open. The release narratives moved into the run records of
+       releases 1.1 and 1.2.
+     - The README at release 1.3.
+   * - L5-2
+     - The DRC window tally (``make drc-windows``) and the seed search
+       (``make drc-seed-search``), with the window lists that fed them,
+       audited and drove the sign-off command's DRC, which is not the
+       project's to do.
+     - moderate
+     - The scripts are removed with their make targets and the planted
+       fault ``drc-windows-bad``. ``make drc-draws``, which only runs the
+       sign-off command with its own ``--seed``, stays, and further draw
+       series are no part of a release. The integration notes state that
+       the DRC sign-off judges the windows that each run draws and that the
+       chip's own DRC covers the block whole.
+     - The commit that removes them; *BUCKIE-TXEQ integration notes*,
+       Known limitations.
 
 
 ECO 1

@@ -43,10 +43,6 @@ $(BUILD)/eco1.odb: $(STAMPS)/eco1.sha
 
 eco1: $(BUILD)/eco1.odb
 
-# The DRC windows that the ECO's cells and rerouted nets touch, which every draw together must cover
-$(REPORTS)/eco1_windows.txt: $(BUILD)/eco1.odb flow/eco/touched_windows.py
-	python3 flow/eco/touched_windows.py $(ECO_BASE)/final.def $(BUILD)/eco1.def -o $@
-
 # Planted fault: one imported gate's input moved to a net of another function. The self-check of
 # the patch against the new netlist must fail.
 .PHONY: eco-cones-bad

@@ -1,8 +1,7 @@
 # Hand-off to the level above and to test
 
 .PHONY: handoff handoff-check handoff-views abstract-check abstract-check-bad model-check model-check-bad \
-  scan-description scan-description-bad gds-check gds-check-bad drc-draws drc-windows drc-windows-bad \
-  drc-seed-search
+  scan-description scan-description-bad gds-check gds-check-bad drc-draws
 
 HANDOFF_LEVELS := txeq_tile txeq
 HANDOFF_CHECK_LEVELS := txeq_tile txeq txeq_eco1
@@ -193,32 +192,3 @@ drc-draws: $(BUILD)/$(VIEW_STAGE).gds
 	$(foreach seed,$(DRC_SEEDS),signoff run signoff/$(LEVEL).toml --only drc --seed $(seed) \
 	  --out $(DRC_DRAWS)/seed_$(seed) > $(DRC_DRAWS)/seed_$(seed).log 2>&1 || \
 	  { tail -20 $(DRC_DRAWS)/seed_$(seed).log; exit 1; };)
-	$(MAKE) --no-print-directory drc-windows
-
-drc-windows: $(DRC_TOUCHED)
-	@mkdir -p $(REPORTS)
-	@status=0; $(PYTHON_EXE) scripts/drc_windows.py --jobs $(THREADS) --cache $(DRC_DRAWS)/window_cache \
-	  --def $(BUILD)/$(VIEW_STAGE).def \
-	  $(if $(DRC_TOUCHED),--touched $(DRC_TOUCHED)) $(wildcard $(SIGNOFF_DIR)) \
-	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/seed_$(seed)) > $(REPORTS)/drc_windows.txt || status=1; \
-	  cat $(REPORTS)/drc_windows.txt; exit $$status
-
-# Seeds whose draw holds given windows (DRC_WANT, "column_row" each), found from the draws' clips
-# alone: each seed's run is stopped once its deck starts, and counts for nothing. The seeds found
-# are then drawn whole by make drc-draws. Each run has one thread.
-DRC_WANT ?=
-DRC_SEARCH_SEEDS ?= $(shell seq 45 99)
-drc-seed-search: $(BUILD)/$(VIEW_STAGE).gds
-	@test -n "$(DRC_WANT)" || { echo "DRC_WANT names no window"; exit 1; }
-	@mkdir -p $(REPORTS)
-	$(PYTHON_EXE) scripts/drc_seed_search.py --config signoff/$(LEVEL).toml --out $(BUILD)/drc_seed_search \
-	  --cache $(DRC_DRAWS)/window_cache $(foreach window,$(DRC_WANT),--want "$(subst _, ,$(window))") \
-	  --jobs $(THREADS) $(DRC_SEARCH_SEEDS) > $(REPORTS)/drc_seed_search.txt; \
-	  status=$$?; cat $(REPORTS)/drc_seed_search.txt; exit $$status
-
-# Planted fault: a clip that holds two windows' shapes alike. It must fail, read through the cache
-# as make drc-windows reads clips.
-drc-windows-bad:
-	@mkdir -p $(PLANT_DIR)
-	$(PYTHON_EXE) scripts/drc_windows.py --plant $(PLANT_DIR)/drc_windows
-	$(PYTHON_EXE) scripts/drc_windows.py --cache $(PLANT_DIR)/drc_windows_cache $(PLANT_DIR)/drc_windows

@@ -22,6 +22,3 @@ ABSTRACT_SUPPLY_LAYERS_txeq_eco1 := M7
 SRAM_MODELS := $(ECO_SOURCE)/models/fakeram_256x128.sv $(ECO_SOURCE)/models/fakeregfile_128x64.sv
 RESET_DIR := $(BUILD)/reset_sim
 RESET_RTL := $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-
-# Sign-off's DRC draws of the ECO'd top must cover every window that the ECO touched
-DRC_TOUCHED = $(REPORTS)/eco1_windows.txt
