@@ -173,3 +173,85 @@ the flat figures with ``build/txeq/reports/flat_*.summary.txt``, the floorplan a
 with the checks' reports. Both builds gave the same figures. Against release 1.0, the top's SLVT
 share (2.6% before, 5.4% now), its setup and hold slack and the flat figures changed; the others
 are as they were.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` and the memory models in ``models/`` are frozen as they stand at commit
+``4fe58fe``, their last change. Closing the top called for no RTL change, since every miss was in
+the layout. From release 1.1 on, an RTL change is an ECO, and at release 1.1 CI ran coverage and
+mutants on both levels.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 is commit ``ed2283d`` (run record release_1) and is superseded. Beside the model
+checks, the hand-off package and the figures above, release 1.1 changes the following.
+
+* The tile's timing views are written with the inputs of one signal timed one by one, and the
+  tile's ECO splits the 95 adders that the views' writer would read short.
+* The ECO stage gives held nets over the slew limit a stronger driver. Two of the top's feed
+  repeaters went from BUFx6f to BUFx8.
+* The markers picture draws sign-off's stock DRC markers apart from the judged ones, and the
+  congestion picture leaves the notch out.
+
+Floorplan figures
+-----------------
+
+These figures stood in the README's table at release 1.1. They come from ``make check`` and the
+final checks of commit ``621958f``. GPL is the figure after the first global placement, before any
+repair, with the feed's repeaters placed by script and the buffers of the timing-driven placement
+in it. The top's starting utilization stays under 52% at the floorplan because the SRAMs set the
+band's width (*BUCKIE-TXEQ specification*, Band).
+
+==============================  =================  ==============================
+Figure                          Limit              Release 1.1
+==============================  =================  ==============================
+starting utilization, tile      58%                57.9% floorplan, 59.9% GPL
+starting utilization, top       52%                48.2% floorplan, 58.1% GPL
+channel between tiles           10 um at most      2.376 um
+output register to its port     6 um               5.21 um
+==============================  =================  ==============================
+
+The die outline is the L of the specification's floorplan. Its bounding box is 442.368 x 222.21 um
+(98,299 um2, the sign-off figure ``die_area_um2``, against the goal of 98,300), with a notch of
+304.776 x 105.3 um at the north-east corner from (137.592, 116.91), and the L itself covers
+66,206 um2. The tile is 52.92 x 106.65 um (5,643.9 um2, goal 5,644).
+
+Hand-off list
+-------------
+
+``make handoff`` writes into ``build/handoff/``, with the SHA-256 of every file in
+``doc/handoff_manifest.txt``.
+
+=====================================  =================================================  ===============
+View                                   Made by                                            Kept
+=====================================  =================================================  ===============
+RTL, ``rtl/``, memory models           frozen at ``4fe58fe``                              committed
+Constraints by mode                    ``constraints/`` (``func``, ``shift``)             committed
+GDS, tile                              ``make LEVEL=txeq_tile finish``                    rebuilt
+GDS, top with the tiles merged         ``make LEVEL=txeq finish``                         rebuilt
+LEF abstract, tile                     ``make LEVEL=txeq_tile views``                     ``views/``
+LEF abstract, top                      ``make LEVEL=txeq handoff-views``                  ``views/``
+Timing models SS/TT/FF, tile           ``make LEVEL=txeq_tile views``                     ``views/``
+Timing models SS/TT/FF, top            ``make LEVEL=txeq handoff-views``                  rebuilt
+Routed, stitched netlists              each level's ``finish`` stage                      rebuilt
+Parasitics (SPEF), both levels         each level's ``finish`` stage (one extraction)     rebuilt
+Constraints in the package (SDC)       ``constraints/LEVEL.{func,shift}.sdc``             committed
+Scan descriptions                      ``make LEVEL=... scan-description``                ``views/``
+Requirement 8 placement script         ``flow/txeq_tile/columns.tcl``                     committed
+Flow scripts, floorplan, settings      ``flow/``, ``Makefile``, ``tools/``                committed
+Run records                            ``runs/``, ``runs/signoff.csv``                    committed
+=====================================  =================================================  ===============
+
+Signed off and open
+-------------------
+
+Both levels are signed off, each by a whole release run of the sign-off command that ends
+``SIGNOFF PASS`` on this build, the top reading this tile's GDS, LEF and views. So is the
+hand-off, whose own checks all pass. ``signoff/pending`` was empty at release 1.1.
+
+Left open, as the integration notes list them under Known limitations, are the SRAMs' and register
+file's typical-only timing and estimated power, the surviving control mutant 90, and LVS without
+device extraction. Sign-off's DRC judges the windows that each run draws, and the chip's own DRC
+covers the block whole.

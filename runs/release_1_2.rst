@@ -229,3 +229,48 @@ Noticed
   its own output, out of that test; the manifest of this record was written before it, and the
   committed one is now that of the second clean build (commit ``114ad73``), the same in every
   file's SHA-256.
+
+Building release 1.2
+--------------------
+
+Release 1.1 and release 1.2 build from one checkout. ``make LEVEL=txeq_tile finish views`` and
+``make LEVEL=txeq finish`` build release 1.1, whose GDS files keep the SHA-256 of its manifest.
+``make LEVEL=txeq_eco1 eco1`` then applies ``eco/rtl.patch`` and ``eco/bench.patch`` to a copy of
+the sources under ``build/txeq_eco1/source``, synthesizes the copy, and runs the ECO
+(``flow/eco/cones.py``, ``flow/eco/eco1.tcl``) on release 1.1's routed top into
+``build/txeq_eco1/eco1.{odb,def,v,spef,gds}``. ``make LEVEL=txeq_eco1 handoff-views`` writes its
+views, and ``make handoff`` packs release 1.1's tile with the ECO'd top into
+``build/handoff_eco1/``. The commit that recorded the first clean build changed only documents and
+records, so the build inputs of release 1.2 stay those of ``24f903c``.
+
+The routed picture of the ECO'd top (``doc/images/txeq_eco1_route.png``, run eco1_signoff_1)
+looks the same as release 1.1's at the README's scale.
+
+Signed off
+----------
+
+Release 1.2 signs off the tile again and nothing new. The ECO'd top fails the release bars on the
+goal on nets rerouted alone (What is open, above).
+
+Test inputs
+-----------
+
+At release 1.2 the tests' inputs are the project's own, and those that are data stand in
+``tests/cases/``.
+
+* ``planted_faults.tsv`` lists the planted faults that CI runs, each with its phase, the words
+  that the check must print when it fails, and the make arguments that plant it.
+  ``scripts/ci_checks.sh`` reads it. A line that does not parse fails CI, and CI shows that on a
+  copy with a field lost.
+* ``planted.mk`` holds the settings of the planted faults (the chain that the scan shift
+  simulation and the scan description break, and the shift of the model check's planted arc),
+  read by ``tests/tests.mk`` and ``flow/handoff.mk``.
+* ``reset_plant.txt`` is the RTL line that the reset simulation's planted fault takes out.
+
+The directed and random cases, and the sustained workload that the power figures use, are tests
+of the benches written as code (``tb/``, chosen by ``+test=`` and its settings in
+``design.json``, which the sign-off command reads), so they stay with the benches. The planted
+layouts are made by scripts from the built databases (``flow/checks/plant_*.tcl`` and the
+``-bad`` targets). The project keeps no golden figures of its own, because the figures' limits are
+the goals of the locked limits, which the sign-off command checks. No test file is taken from
+elsewhere, so there is no ``tests/fixtures/``.
