@@ -42,14 +42,22 @@ HOLD_ROUNDS := 1
 ECO_REPAIRS := design setup hold
 ADDER_SPLIT := 0
 PLANT_TCL := flow/checks/plant_moved_register.tcl
+# A grade's level includes its base level's settings (BASE_CONFIG) and keeps its checks (LEVEL_CHECK)
+# and its outline: the tile's rows (FLOORPLAN_ROWS) and the top's band width (BAND_WIDTH) are then
+# given rather than drawn from the cell area, and the top's pins are those of an abstract (PINS_LEF).
+BASE_CONFIG :=
+FLOORPLAN_ROWS :=
+BAND_WIDTH :=
+PINS_LEF :=
 SIGNOFF_ARGS ?=
 include flow/$(LEVEL)/config.mk
+LEVEL_CHECK ?= flow/checks/$(LEVEL).tcl
 include tools/flow.mk
 .DEFAULT_GOAL := finish
 
 export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
 export ADDER_SPLIT DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS ECO_REPAIRS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
+export FLOORPLAN_ROWS BAND_WIDTH PINS_LEF FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
 export FLOW_SDC := $(BUILD)/flow.sdc
 
 # Content stamps
@@ -65,10 +73,11 @@ endef
 timed = @mkdir -p $(LOGS) $(REPORTS); start=$$(date +%s); $(2) || exit 1; \
   echo $$(( $$(date +%s) - start )) > $(LOGS)/$(1).seconds
 
-MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk
-COMMON := flow/common/setup.tcl $(MAKE_FILES)
+MAKE_FILES := Makefile tools/flow.mk flow/$(LEVEL)/config.mk $(BASE_CONFIG)
+# A level's macros (the tile's views at the top) count by content at every stage.
+COMMON := flow/common/setup.tcl $(MAKE_FILES) $(MACRO_LEFS) $(MACRO_LIBS)
 
-.PHONY: all synth floorplan place cts route eco finish ci signoff early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad clean-level FORCE
+.PHONY: all synth floorplan place cts route eco finish ci signoff early check check-bad check-constrained check-constrained-bad views picture flat-timing flat-timing-bad stage-timing clean-level FORCE
 all: finish
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -87,14 +96,14 @@ $(FLOW_SDC): $(SDC_FUNC) Makefile
 
 # Synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(MAKE_FILES),$(DESIGN_TOP) $(LIB_FILES) $(DONT_USE_CELLS) $(BLACKBOXES) $(SYNTH_EFFORT) $(SYNTH_AIM) $(LEAK_PRICE))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(MAKE_FILES) $(MACRO_LEFS) $(MACRO_LIBS),$(DESIGN_TOP) $(LIB_FILES) $(DONT_USE_CELLS) $(BLACKBOXES) $(SYNTH_EFFORT) $(SYNTH_AIM) $(LEAK_PRICE))
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sha
 	$(call timed,synth,$(run_synthesis))
 
 # Floorplan, scan swap, pins, taps and power grid
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(FLOW_SDC) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
-  $(FLOORPLAN_TCL) $(TAPS_TCL) $(PINS_TCL) $(PDN_TCL) $(COMMON)
+  $(FLOORPLAN_TCL) $(TAPS_TCL) $(PINS_TCL) $(PINS_LEF) $(PDN_TCL) $(COMMON)
 $(STAMPS)/floorplan.sha: $(BUILD)/synth.v $(FLOW_SDC) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(UTILIZATION) $(LIB_FILES))
 
@@ -116,7 +125,7 @@ FAST_LIB_FILES := $(call corner_libs,FF)
 FAST_MACRO_LIBS := $(patsubst %_$(CORNER).lib,%_FF.lib,$(MACRO_LIBS))
 export FAST_LIB_FILES FAST_MACRO_LIBS SDC_SHIFT
 CORNER_INPUTS := $(SDC_SHIFT) flow/common/corners.tcl flow/common/report.tcl $(COMMON)
-CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_LAYERS_HOOK) $(CORNER_INPUTS)
+CTS_INPUTS := $(BUILD)/place.odb $(FLOW_SDC) flow/common/cts.tcl $(CLOCK_TRUNK_TCL) $(CLOCK_LAYERS_HOOK) $(FAST_MACRO_LIBS) $(CORNER_INPUTS)
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
 	$(call stamp,$(CTS_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(REGISTER_TREE_MACROS) $(CLOCK_LAYERS) $(HOLD_CELLS))
 
@@ -147,7 +156,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 # The GDS merges the routed DEF with the cells' own layouts, and the macros' where a level has them.
 PYTHON_EXE ?= python3
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(MACRO_GDS)
-FINISH_INPUTS := $(BUILD)/eco.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/gds.py $(CORNER_INPUTS)
+FINISH_INPUTS := $(BUILD)/eco.odb $(FLOW_SDC) flow/common/finish.tcl flow/common/gds.py $(MACRO_GDS) $(CORNER_INPUTS)
 $(STAMPS)/finish.sha: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(CELL_GDS))
 
@@ -155,7 +164,7 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	$(call timed,finish,$(call run_layout,finish,flow/common/finish.tcl))
 	CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" $(PYTHON_EXE) flow/common/gds.py $(BUILD)/final.def $(BUILD)/final.gds \
 	  > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	$(if $(wildcard flow/checks/$(LEVEL).tcl),$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/final.odb) \
+	$(if $(wildcard $(LEVEL_CHECK)),$(call run_layout_check,$(LEVEL_CHECK),$(BUILD)/final.odb) \
 	  > $(REPORTS)/final_check.txt || { cat $(REPORTS)/final_check.txt; exit 1; })
 
 $(BUILD)/%.def: $(BUILD)/%.odb
@@ -200,9 +209,9 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def
 
 check: $(BUILD)/place.odb
-	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/floorplan.odb)
-	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/global_place.odb)
-	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(BUILD)/place.odb)
+	$(call run_layout_check,$(LEVEL_CHECK),$(BUILD)/floorplan.odb)
+	$(call run_layout_check,$(LEVEL_CHECK),$(BUILD)/global_place.odb)
+	$(call run_layout_check,$(LEVEL_CHECK),$(BUILD)/place.odb)
 
 # Own checks on planted faults: each must fail. A register moved off its place (four columns off in
 # the tile, into the notch at the top), and the constraints without the input delays of the symbol
@@ -211,14 +220,14 @@ PLANT_DIR = $(BUILD)/planted
 check-bad: $(BUILD)/place.odb
 	@mkdir -p $(PLANT_DIR)
 	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/moved.odb $(call run_layout,plant_moved,$(PLANT_TCL))
-	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(PLANT_DIR)/moved.odb)
+	$(call run_layout_check,$(LEVEL_CHECK),$(PLANT_DIR)/moved.odb)
 
 # More planted faults: cells swapped to SLVT, every cell doubled, and chain 0 cut at its first flop
 check-bad-%: $(BUILD)/place.odb
 	@mkdir -p $(PLANT_DIR)
 	CHECK_DB=$(BUILD)/place.odb PLANT_DB=$(PLANT_DIR)/$*.odb PLANT_KIND=$* \
 	  $(call run_layout,plant_$*,flow/checks/plant_cells.tcl)
-	$(call run_layout_check,flow/checks/$(LEVEL).tcl,$(PLANT_DIR)/$*.odb)
+	$(call run_layout_check,$(LEVEL_CHECK),$(PLANT_DIR)/$*.odb)
 
 # Flat timing of a level with hardened blocks, each corner and mode in a session of its own
 FLAT_RUNS ?= SS_func SS_shift FF_func FF_shift
@@ -237,6 +246,12 @@ flat-%:
 	  FLAT_TILE_BUILD=$(FLAT_TILE_BUILD) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  FLAT_PLANT="$(FLAT_PLANT)" $(call run_layout,flat_$*,flow/checks/flat_timing.tcl))
 
+# Timing of a saved stage at SS as it stands, for instance the global placement before any repair
+TIMING_STAGE ?= global_place
+stage-timing: $(BUILD)/place.odb
+	$(call timed,timing_$(TIMING_STAGE),TIMING_STAGE=$(TIMING_STAGE) $(call run_layout,timing_$(TIMING_STAGE),flow/checks/stage_timing.tcl))
+	@cat $(REPORTS)/$(TIMING_STAGE).summary.txt
+
 check-constrained: $(BUILD)/place.odb $(FLOW_SDC)
 	CHECK_SDC=$(FLOW_SDC) $(call run_layout_check,flow/checks/constrained.tcl,$(BUILD)/place.odb)
 
@@ -249,9 +264,10 @@ ci:
 	bash scripts/ci_checks.sh
 
 # Every result from the committed files: both levels to GDS with their views, ECO 1 on the routed
-# top with its views, the whole sign-off run of the tile, of the released top and of the ECO, flat
-# timing on the flow's own parasitics, the requirement 8 check, the own simulations, the hand-off
-# packages and their checks, and the review pictures. Every step runs, and any failure fails the
+# top with its views, both levels of the 34 Gbps grade, the whole sign-off run of the tile, of the
+# released top, of the ECO and of the grade's two levels, flat timing on the flow's own parasitics,
+# the requirement 8 check, the own simulations, the hand-off packages and their checks, and the
+# review pictures. Every step runs, and any failure fails the
 # target. The planted faults on the routed layouts (the layout phase of
 # tests/cases/planted_faults.tsv) must each fail. A release passes SIGNOFF_ARGS=--release to the
 # runs; the sign-off command writes runs/signoff.csv only in a run of its own (--record).
@@ -260,18 +276,26 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=txeq_tile finish views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq finish handoff-views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_eco1 eco1 handoff-views picture || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile_g34 finish views picture || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_g34 finish handoff-views picture || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile check scan-sim scan-description || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq check flat-timing scan-sim reset-sim scan-description || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_eco1 flat-timing scan-sim reset-sim scan-description || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile_g34 check scan-sim scan-description || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_g34 check flat-timing scan-sim reset-sim scan-description || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	bash scripts/ci_checks.sh --phase layout || status=1; \
 	signoff run signoff/txeq_tile.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/txeq.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/txeq_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/txeq_tile_g34.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/txeq_g34.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_tile pictures || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq pictures || status=1; \
 	$(MAKE) --no-print-directory LEVEL=txeq_eco1 pictures || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_tile_g34 pictures || status=1; \
+	$(MAKE) --no-print-directory LEVEL=txeq_g34 pictures || status=1; \
 	exit $$status
 
 clean-level:

@@ -4,7 +4,9 @@
 
 .PHONY: eco-source eco1
 
-ifneq ($(ECO_BASE),)
+# Patched sources: a level that sets ECO_PATCHES (ECO 1, and the 34 Gbps grade's top) is built from
+# a copy of rtl/, models/ and tb/ with those patches applied.
+ifneq ($(ECO_PATCHES),)
 
 ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.svh) $(ECO_PATCHES)
 
@@ -22,6 +24,10 @@ eco-source: $(ECO_SOURCE)/applied
 
 # Synthesis of the patched copy is the level's own synthesis stage
 $(STAMPS)/synth.sha: $(ECO_SOURCE)/applied
+
+endif
+
+ifneq ($(ECO_BASE),)
 
 # The patch: the changed registers' cones of the new netlist, cut at the nets of the routed top
 ECO1_INPUTS := $(BUILD)/synth.v $(ECO_BASE)/final.odb $(ECO_BASE)/final.v $(FLOW_SDC) \

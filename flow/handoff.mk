@@ -4,13 +4,16 @@
   scan-description scan-description-bad gds-check gds-check-bad drc-draws
 
 HANDOFF_LEVELS := txeq_tile txeq
-HANDOFF_CHECK_LEVELS := txeq_tile txeq txeq_eco1
+HANDOFF_CHECK_LEVELS := txeq_tile txeq txeq_eco1 txeq_tile_g34 txeq_g34
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MANIFEST ?= doc/handoff_manifest.txt
 HANDOFF_BUILD ?= build
 # Release 1.2: release 1.1's tile with the top after ECO 1
 HANDOFF_ECO1_DIR ?= build/handoff_eco1
 HANDOFF_ECO1_MANIFEST ?= doc/handoff_manifest_eco1.txt
+# Release 1.3: the 34 Gbps grade's tile and top
+HANDOFF_G34_DIR ?= build/handoff_g34
+HANDOFF_G34_MANIFEST ?= doc/handoff_manifest_g34.txt
 VIEW_DIR = $(BUILD)/views
 HANDOFF_PLANTED = $(BUILD)/planted
 
@@ -174,17 +177,20 @@ handoff-check:
 
 # Package
 # The GDS (the top's with the tiles merged), abstracts, timing models, routed netlists and scan
-# descriptions of both levels, and a manifest of their SHA-256 sums with the commit.
+# descriptions of both levels, and a manifest of their SHA-256 sums with the commit: one package
+# for each of releases 1.1, 1.2 and 1.3 (the 34 Gbps grade).
 handoff:
 	python3 flow/handoff/package.py --build $(HANDOFF_BUILD) --levels $(HANDOFF_LEVELS) --corners $(VIEW_CORNERS) \
 	  --output $(HANDOFF_DIR) --manifest $(HANDOFF_MANIFEST) --target handoff
 	python3 flow/handoff/package.py --build $(HANDOFF_BUILD) --levels txeq_tile txeq_eco1 --corners $(VIEW_CORNERS) \
 	  --design txeq_eco1=txeq --stage txeq_eco1=eco1 --output $(HANDOFF_ECO1_DIR) \
 	  --manifest $(HANDOFF_ECO1_MANIFEST) --target handoff
+	python3 flow/handoff/package.py --build $(HANDOFF_BUILD) --levels txeq_tile_g34 txeq_g34 --corners $(VIEW_CORNERS) \
+	  --design txeq_tile_g34=txeq_tile txeq_g34=txeq --constraints txeq_tile_g34=txeq_tile_g34 txeq_g34=txeq_g34 \
+	  --output $(HANDOFF_G34_DIR) --manifest $(HANDOFF_G34_MANIFEST) --target handoff
 
-# Further draws of sign-off's DRC windows on the routed layout, each seed in a folder of its own,
-# and the windows that the whole run's draw and these cover together. The seeds run one after
-# another: each draw's deck already runs its windows side by side.
+# Further draws of sign-off's DRC windows on the routed layout, each seed in a folder of its own.
+# The seeds run one after another: each draw's deck already runs its windows side by side.
 DRC_SEEDS ?= 2 3
 DRC_DRAWS = $(BUILD)/drc_draws
 drc-draws: $(BUILD)/$(VIEW_STAGE).gds

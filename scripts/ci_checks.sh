@@ -134,6 +134,19 @@ step top_early make LEVEL=txeq THREADS="$THREADS" early
 step top_check make LEVEL=txeq THREADS="$THREADS" check
 planted top
 
+# The 34 Gbps grade: lock and design of both levels, the tile through placement and to its views,
+# and the top on them through placement, each level with its early sign-off and own checks
+step g34_source make LEVEL=txeq_g34 eco-source
+step g34_tile_function signoff run signoff/txeq_tile_g34.toml --only lock,design --out build/ci/g34_tile_function -j "$THREADS"
+step g34_top_function signoff run signoff/txeq_g34.toml --only lock,design --out build/ci/g34_top_function -j "$THREADS"
+step g34_tile_place make LEVEL=txeq_tile_g34 THREADS="$THREADS" place
+step g34_tile_early make LEVEL=txeq_tile_g34 THREADS="$THREADS" early
+step g34_tile_check make LEVEL=txeq_tile_g34 THREADS="$THREADS" check
+step g34_tile_views make LEVEL=txeq_tile_g34 THREADS="$THREADS" views
+step g34_top_place make LEVEL=txeq_g34 THREADS="$THREADS" place
+step g34_top_early make LEVEL=txeq_g34 THREADS="$THREADS" early
+step g34_top_check make LEVEL=txeq_g34 THREADS="$THREADS" check
+
 # Scan shift through the tile's chains, and the four-state reset simulation of the RTL, released
 # and patched
 step tile_scan_sim make LEVEL=txeq_tile THREADS="$THREADS" scan-sim

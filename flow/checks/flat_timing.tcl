@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 # clock input while the constraints are read, and let through again once they are in.
 set tile_clock_inputs [get_pins -of_objects [get_nets u_tile_*/clk] -filter "direction == input && is_hierarchical == 0"]
 set_disable_timing $tile_clock_inputs
-read_sdc constraints/$::env(DESIGN_TOP).$mode.sdc
+read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 unset_disable_timing $tile_clock_inputs
 set_propagated_clock [all_clocks]
 read_parasitics

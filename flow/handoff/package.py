@@ -19,12 +19,13 @@ KEPT = re.compile(r"/\* parasitics: ")
 MODES = ("func", "shift")
 
 
-def files_of(build, level, corners, design, stage):
+def files_of(build, level, corners, design, stage, constraints):
     """(source, name in the package, text view) of one level.
 
     The parasitics are the flow's one extraction of the routed layout, which the views and flat
     timing read at every corner. The constraints are those of each mode that sign-off ran. An ECO's
-    level holds a design of another name, built to a stage of its own.
+    or a speed grade's level holds a design of another name, an ECO's built to a stage of its own,
+    and a grade's constrained by files of the grade's name.
     """
     views = os.path.join(build, level, "views")
     files = [(os.path.join(build, level, f"{stage}.gds"), f"{design}.gds", False),
@@ -33,7 +34,7 @@ def files_of(build, level, corners, design, stage):
              (os.path.join(views, f"{design}.lef"), f"{design}.lef", True),
              (os.path.join(views, f"{design}.scan.txt"), f"{design}.scan.txt", True)]
     files += [(os.path.join(views, f"{design}_{corner}.lib"), f"{design}_{corner}.lib", True) for corner in corners]
-    files += [(os.path.join("constraints", f"{design}.{mode}.sdc"), f"{design}.{mode}.sdc", False) for mode in MODES]
+    files += [(os.path.join("constraints", f"{constraints}.{mode}.sdc"), f"{design}.{mode}.sdc", False) for mode in MODES]
     return files
 
 
@@ -64,11 +65,16 @@ def main():
     parser.add_argument("--target", required=True, help="the make target named in the manifest")
     parser.add_argument("--design", nargs="*", default=[], help="LEVEL=DESIGN where they differ")
     parser.add_argument("--stage", nargs="*", default=[], help="LEVEL=STAGE where it is not final")
+    parser.add_argument("--constraints", nargs="*", default=[],
+                        help="LEVEL=NAME where the constraints are not named after the design")
     arguments = parser.parse_args()
     design = dict(pair.split("=", 1) for pair in arguments.design)
     stage = dict(pair.split("=", 1) for pair in arguments.stage)
+    constraints = dict(pair.split("=", 1) for pair in arguments.constraints)
     level_files = {level: files_of(arguments.build, level, arguments.corners, design.get(level, level),
-                                   stage.get(level, "final")) for level in arguments.levels}
+                                   stage.get(level, "final"),
+                                   constraints.get(level, design.get(level, level)))
+                   for level in arguments.levels}
 
     # Every file must be there and no older than the level's routed netlist
     problems = []

@@ -118,6 +118,10 @@ set foot_free [expr {$core_width * ($foot_top - $margin_bottom) - 8 * $tile_widt
 set band_by_area [expr {($free_area - $foot_free) / $band_height}]
 set band_by_macros [expr {4 * $sram_width + 2 * $sram_channel + $pair_gap + 2 * $regfile_channel + $regfile_width}]
 set band_width [snap_up [expr {max($band_by_area, $band_by_macros)}] $macro_grid_x]
+# A speed grade keeps the outline of the base grade: its band width is given.
+if {$::env(BAND_WIDTH) ne ""} {
+  set band_width $::env(BAND_WIDTH)
+}
 set band_east [expr {$margin_x + $band_width}]
 
 puts [format "cells %.1f um2, SRAMs %.1f um2, free area at %.0f%%: %.1f um2" \

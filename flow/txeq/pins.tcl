@@ -90,3 +90,37 @@ foreach bterm [$block getBTerms] {
     error "pins: [$bterm getName] has no place"
   }
 }
+
+# A speed grade keeps the pins of the base grade's released abstract, shape for shape. The shapes
+# are drawn directly, since place_pin centres a pin and would move one of odd size by 1 nm.
+if {$::env(PINS_LEF) ne ""} {
+  set tech [ord::get_db_tech]
+  set dbu_per_um [$block getDbUnitsPerMicron]
+  set lef [open $::env(PINS_LEF)]
+  set pin ""
+  set layer ""
+  set placed 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      continue
+    }
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {$pin ni {"" VDD VSS} && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      set bterm [$block findBTerm $pin]
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu_per_um)}}]
+      $bpin setPlacementStatus PLACED
+      incr placed
+      set pin ""
+    }
+  }
+  close $lef
+  set signals [llength [lsearch -all -not -inline -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$placed != $signals} {
+    error "pins: $placed of $signals pins placed from $::env(PINS_LEF)"
+  }
+  puts "pins: $placed pins placed as in $::env(PINS_LEF)"
+}

@@ -21,6 +21,10 @@ foreach inst [$block getInsts] {
 
 set core_width [expr {$columns * $column_width + 2 * $inset}]
 set rows [expr {int(ceil($cell_area / ($::env(UTILIZATION) / 100.0) / $core_width / $row_height))}]
+# A speed grade keeps the outline of the base grade: its rows are given.
+if {$::env(FLOORPLAN_ROWS) ne ""} {
+  set rows $::env(FLOORPLAN_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 
