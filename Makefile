@@ -40,6 +40,7 @@ CLOCK_LAYERS :=
 HOLD_CELLS :=
 HOLD_ROUNDS := 1
 ECO_REPAIRS := design setup hold
+HELD_SLEW_LIMIT :=
 ADDER_SPLIT := 0
 PLANT_TCL := flow/checks/plant_moved_register.tcl
 # A grade's level includes its base level's settings (BASE_CONFIG) and keeps its checks (LEVEL_CHECK)
@@ -56,7 +57,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := finish
 
 export LEVEL THREADS CORNER BUILD REPORTS PLATFORM_DIR TECH_LEF SC_LEFS LIB_FILES DONT_USE_CELLS
-export ADDER_SPLIT DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS ECO_REPAIRS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export HELD_SLEW_LIMIT ADDER_SPLIT DESIGN_TOP MACRO_LEFS MACRO_LIBS REGISTER_TREE_MACROS CLOCK_TRUNK_TCL CLOCK_LAYERS HOLD_CELLS HOLD_ROUNDS ECO_REPAIRS SCAN_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOORPLAN_ROWS BAND_WIDTH PINS_LEF FLOORPLAN_TCL TAPS_TCL PINS_TCL PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL PLACE_DENSITY UTILIZATION
 export FLOW_SDC := $(BUILD)/flow.sdc
 
@@ -145,7 +146,7 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha
 # without saving one cannot pass on an old one.
 ECO_INPUTS := $(BUILD)/route.odb $(FLOW_SDC) flow/common/eco.tcl flow/common/adder_split.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(CORNER_INPUTS)
 $(STAMPS)/eco.sha: $(BUILD)/route.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(HOLD_CELLS) $(ECO_REPAIRS) $(ADDER_SPLIT) $(THREADS))
+	$(call stamp,$(ECO_INPUTS),$(LIB_FILES) $(FAST_LIB_FILES) $(FAST_MACRO_LIBS) $(HOLD_CELLS) $(ECO_REPAIRS) $(HELD_SLEW_LIMIT) $(ADDER_SPLIT) $(THREADS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	rm -f $@
@@ -246,11 +247,14 @@ flat-%:
 	  FLAT_TILE_BUILD=$(FLAT_TILE_BUILD) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_PARASITICS=$(FLAT_PARASITICS) \
 	  FLAT_PLANT="$(FLAT_PLANT)" $(call run_layout,flat_$*,flow/checks/flat_timing.tcl))
 
-# Timing of a saved stage at SS as it stands, for instance the global placement before any repair
-TIMING_STAGE ?= global_place
-stage-timing: $(BUILD)/place.odb
-	$(call timed,timing_$(TIMING_STAGE),TIMING_STAGE=$(TIMING_STAGE) $(call run_layout,timing_$(TIMING_STAGE),flow/checks/stage_timing.tcl))
-	@cat $(REPORTS)/$(TIMING_STAGE).summary.txt
+# Timing of a saved stage as it stands at one corner, for instance the placement at FF
+TIMING_STAGE ?= place
+TIMING_CORNER ?= SS
+stage-timing: $(BUILD)/$(TIMING_STAGE).odb
+	$(call timed,timing_$(TIMING_STAGE)_$(TIMING_CORNER),TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$(TIMING_CORNER) \
+	  LIB_FILES="$(call corner_libs,$(TIMING_CORNER))" MACRO_LIBS="$(patsubst %_$(CORNER).lib,%_$(TIMING_CORNER).lib,$(MACRO_LIBS))" \
+	  $(call run_layout,timing_$(TIMING_STAGE)_$(TIMING_CORNER),flow/checks/stage_timing.tcl))
+	@cat $(REPORTS)/$(TIMING_STAGE)_$(TIMING_CORNER).summary.txt
 
 check-constrained: $(BUILD)/place.odb $(FLOW_SDC)
 	CHECK_SDC=$(FLOW_SDC) $(call run_layout_check,flow/checks/constrained.tcl,$(BUILD)/place.odb)

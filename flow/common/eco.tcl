@@ -180,6 +180,12 @@ proc overlaps_other {block inst box} {
   return 0
 }
 
+# A level may judge its held nets against a tighter slew limit (HELD_SLEW_LIMIT, in ps) than the
+# library's, to leave room for the difference between this extraction and sign-off's. The limit
+# holds for this loop only.
+if {$::env(HELD_SLEW_LIMIT) ne ""} {
+  set_max_transition $::env(HELD_SLEW_LIMIT) [current_design]
+}
 set held_upsized {}
 foreach pin_name [slew_violators] {
   set iterm [$block findITerm $pin_name]
@@ -237,6 +243,9 @@ foreach pin_name [slew_violators] {
 }
 foreach line $held_upsized {
   puts "held net: $line"
+}
+if {$::env(HELD_SLEW_LIMIT) ne ""} {
+  set_max_transition 320 [current_design]
 }
 dict set summary held [expr {[llength $held_upsized] ? [join $held_upsized "; "] : "none"}]
 

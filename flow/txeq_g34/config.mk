@@ -35,3 +35,8 @@ ABSTRACT_SUPPLY_LAYERS_txeq_g34 := M7
 SRAM_MODELS := $(ECO_SOURCE)/models/fakeram_256x128.sv $(ECO_SOURCE)/models/fakeregfile_128x64.sv
 RESET_DIR := $(BUILD)/reset_sim
 RESET_RTL := $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# ECO: the feed's held nets are judged against 300 ps of slew rather than the library's 320 ps.
+# The first routed top of the grade read 319.4 ps at sign-off's SS on a feed repeater's input
+# (343 ps on the run before), where this stage's own extraction had read it within the limit.
+HELD_SLEW_LIMIT := 300
