@@ -1,10 +1,16 @@
 # Timing of a saved stage as it stands, at one corner, with no repair
-# A routed stage is read with its extracted parasitics. TIMING_FROM and TIMING_TO, if given, name
-# cell patterns whose paths are reported on their own (for instance the feed from F2 to F3).
+# From the clock tree on, the clocks are propagated, and a routed stage is read with its extracted
+# parasitics. TIMING_FROM and TIMING_TO, if given, name cell patterns whose paths are reported on
+# their own (for instance the feed from F2 to F3).
 
 source flow/common/setup.tcl
 source flow/common/report.tcl
 load_stage $::env(TIMING_STAGE)
+if {$::env(TIMING_STAGE) ni {floorplan global_place place}} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 set spef $::env(BUILD)/$::env(TIMING_STAGE).spef
 if {[file exists $spef]} {
   read_spef $spef
