@@ -249,8 +249,16 @@ if {$::env(HELD_SLEW_LIMIT) ne ""} {
 }
 dict set summary held [expr {[llength $held_upsized] ? [join $held_upsized "; "] : "none"}]
 
-if {"setup" in $::env(ECO_REPAIRS) && [sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 5
+# A level may ask for setup slack to spare (ECO_SETUP_MARGIN, in ps): the repair then runs whenever
+# the worst slack is below it, and aims at it.
+set setup_trigger 0
+set setup_margin 5
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_trigger $::env(ECO_SETUP_MARGIN)
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {"setup" in $::env(ECO_REPAIRS) && [sta::worst_slack -max] < $setup_trigger} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 if {"hold" in $::env(ECO_REPAIRS) && [sta::worst_slack -min] < 0} {
   if {$::env(HOLD_CELLS) ne ""} {

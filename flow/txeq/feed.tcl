@@ -110,6 +110,11 @@ foreach inst [$block getInsts] {
 # M6 and one back up. With fewer, the repeaters of channel 2, where tiles 5 to 7 meet, spill up to
 # 85 um from their rows.
 set repeater_cell BUFx6f_ASAP7_75t_R
+# A level may take a stronger repeater (FEED_REPEATER); BUFx8 is the widest of which three still
+# fit in a channel row.
+if {[info exists ::env(FEED_REPEATER)] && $::env(FEED_REPEATER) ne ""} {
+  set repeater_cell $::env(FEED_REPEATER)
+}
 set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]
 set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
 array set channel_rows {}

@@ -36,7 +36,13 @@ SRAM_MODELS := $(ECO_SOURCE)/models/fakeram_256x128.sv $(ECO_SOURCE)/models/fake
 RESET_DIR := $(BUILD)/reset_sim
 RESET_RTL := $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-# ECO: the feed's held nets are judged against 300 ps of slew rather than the library's 320 ps.
-# The first routed top of the grade read 319.4 ps at sign-off's SS on a feed repeater's input
-# (343 ps on the run before), where this stage's own extraction had read it within the limit.
+# Placement: the feed's repeaters are BUFx8 rather than BUFx6f. The first routed tops of the grade
+# read 343 and 319.4 ps of slew at sign-off's SS on a repeater's input, against 320 ps; upsizing
+# the driver in the ECO stage reroutes its net through the full layout, and the detour read 335 ps.
+export FEED_REPEATER := BUFx8_ASAP7_75t_R
+
+# ECO: the feed's held nets are judged against 300 ps of slew rather than the library's 320 ps, and
+# setup is repaired to 20 ps on the extracted layout. With the BUFx8 repeaters the flow's final report
+# read +0.5 ps on step_pin[3] to row_q[20], since its repair runs only on a negative slack.
 HELD_SLEW_LIMIT := 300
+ECO_SETUP_MARGIN := 20
