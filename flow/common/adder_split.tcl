@@ -18,6 +18,23 @@
 set adder_margin [expr {[info exists ::env(ADDER_SPLIT_MARGIN)] ? $::env(ADDER_SPLIT_MARGIN) : 2.0}]
 set adder_rounds 6
 
+# A port's figures are the worst over the loaded scenes, unless the level names scenes to judge one
+# by one (ADDER_SPLIT_SCENES): a view is written for each corner, and a fast corner's path through
+# an adder can differ where the slow corner's worst path runs elsewhere.
+set ::adder_scenes [expr {[info exists ::env(ADDER_SPLIT_SCENES)] ? $::env(ADDER_SPLIT_SCENES) : ""}]
+set ::adder_kinds {}
+if {$::adder_scenes eq ""} {
+  set ::adder_kinds {{max {}} {min {}}}
+} else {
+  foreach scene $::adder_scenes {
+    lappend ::adder_kinds [list max $scene] [list min $scene]
+  }
+}
+
+proc port_side {port} {
+  return [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+}
+
 proc adder_cells {} {
   get_cells -quiet -filter "ref_name =~ FAx1_ASAP7_75t_* || ref_name =~ HAxp5_ASAP7_75t_*" *
 }
@@ -25,16 +42,26 @@ proc adder_cells {} {
 proc port_slacks {ports} {
   set slacks [dict create]
   foreach port $ports {
-    dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+    if {$::adder_scenes eq ""} {
+      dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+      continue
+    }
+    set figures {}
+    foreach entry $::adder_kinds {
+      lassign $entry kind scene
+      set paths [find_timing_paths [port_side $port] $port -path_delay $kind -scenes $scene]
+      lappend figures [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    }
+    dict set slacks [get_full_name $port] $figures
   }
   return $slacks
 }
 
 # Adders whose CON to SN arc lies on the port's worst path of the given kind
-proc adders_on_path {port kind} {
-  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+proc adders_on_path {port kind scene} {
   set found {}
-  foreach path [find_timing_paths $side $port -path_delay $kind] {
+  set scenes [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+  foreach path [find_timing_paths [port_side $port] $port -path_delay $kind {*}$scenes] {
     set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -108,9 +135,12 @@ for {set round 1} {$round <= $adder_rounds} {incr round} {
   set worst 0.0
   foreach port $ports {
     set name [get_full_name $port]
-    foreach kind {max min} index {0 1} {
+    set index 0
+    foreach entry $::adder_kinds {
+      lassign $entry kind scene
       set a [lindex [dict get $with $name] $index]
       set b [lindex [dict get $without $name] $index]
+      incr index
       if {$a eq "" || $b eq "" || abs($a) > 1e20 || abs($b) > 1e20} {
         continue
       }
@@ -118,7 +148,7 @@ for {set round 1} {$round <= $adder_rounds} {incr round} {
       if {$gap > $adder_margin} {
         incr differing
         set worst [expr {max($worst, $gap)}]
-        foreach adder [adders_on_path $port $kind] {
+        foreach adder [adders_on_path $port $kind $scene] {
           dict set targets $adder 1
         }
       }
