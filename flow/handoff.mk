@@ -47,6 +47,7 @@ model-view-%:
 # Planted fault: the clock pin moved 1 um into the obstructions. It must fail.
 ABSTRACT_LAYERS = $(addprefix M,$(shell seq 1 $(MAX_ROUTING_LAYER:M%=%)))
 ABSTRACT_SUPPLY_LAYERS_txeq_tile := M5 M2 M1
+ABSTRACT_SUPPLY_LAYERS_txeq_tile_g34 := $(ABSTRACT_SUPPLY_LAYERS_txeq_tile)
 ABSTRACT_SUPPLY_LAYERS_txeq := M7
 check_abstract = python3 flow/handoff/abstract_check.py $(1) $(BUILD)/$(VIEW_STAGE).def --macro $(DESIGN_TOP) \
   --layers $(ABSTRACT_LAYERS) --supply-layers $(ABSTRACT_SUPPLY_LAYERS_$(LEVEL))
