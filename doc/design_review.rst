@@ -579,3 +579,64 @@ design.
        side by side. Only the changes to the RTL, the testbench and the
        model are patches.
      - *BUCKIE-TXEQ interface*, which now describes both (Registers).
+
+
+Speed grade 34
+==============
+
+Rows G1 to G4 are the findings on the plan of the 34 Gbps grade, which builds release 1.2's
+function at 882 ps on both levels (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's starting gap of about -22 ps at the top was release 1.1's
+       (+37.6 - 59). The grade builds release 1.2's function, whose top has
+       +25.1 ps at sign-off and +10.7 ps flat, so the top would start at
+       about -34 ps at sign-off and -48 ps flat on ``job_error[0]`` to
+       ``row_q[20]``, more than twice the recovery that the plan had sized.
+     - serious
+     - The starting figures are -34 ps (sign-off) and -48 ps (flat), the
+       ``job_error`` path heads the paths to watch, and the first placed top
+       of the grade is timed with the grade's tile views before any Vt or
+       sizing work, with its gap and worst paths in the run record.
+     - Run g34_top_1, the grade's first placed top on the grade's tile
+       views: +49.1 ps at SS with scan flops, clock gates, OCV and
+       uncertainty in, its five worst paths all ``bc_tag`` into the report
+       age and ``step_pin`` into ``row_q``, none on ``job_error``
+       (``runs/release_1_3.rst``, First placement).
+   * - G2
+     - The review was told that release 1.2's 16 top chains hold exactly
+       400 flops each, which would leave a fresh stitch no room. That was
+       wrong: 400 is the longest chain after the ECO, which stitched its 78
+       flops into the nearest chains.
+     - not a fault
+     - The chain budget is about 374 flops a chain (5,970 flops on 16
+       chains), with about 26 places a chain for flops that synthesis at the
+       new period may add.
+     - The grade's top keeps 5,970 flops, on chains of 373 and 374 (final
+       check), and its scan shift simulation passes through all 80 chains
+       of the top and its tiles (release build, ``runs/release_1_3.rst``).
+   * - G3
+     - The plan gave the F2 to F3 feed as up to 300 um, where the
+       architecture's budget is about 330 um to the F3 of tile 7.
+     - minor
+     - 330 um, as in the architecture.
+     - The five worst F2 to F3 paths of the grade's placed and routed top
+       (run g34_top_6): four into tile 7 and one into tile 6, with 269 to
+       325 um between the registers and 170 ps or more to spare at SS
+       (``runs/release_1_3.rst``, The feed).
+   * - G4
+     - The power scale was written as 882.35 / 941.18 = 1.067, a ratio of
+       0.9375.
+     - minor
+     - 941.18 / 882.35 = 1.067. The figures that followed were right.
+     - None needed. The locked macro power estimates (3.2 and 1.6 mW) use
+       1.067.

@@ -13,6 +13,13 @@ Release 1.2 (ECO 1 on release 1.1) has a package of its own, made by the same ``
 The top's files there are named ``txeq.*``, as the design is; only the folder tells the two tops
 apart. Its tile files have the same SHA-256 as in ``build/handoff/``.
 
+Release 1.3 adds the 34 Gbps grade (882 ps), whose package ``make handoff`` writes in
+``build/handoff_g34/``: the grade's tile in ``txeq_tile_g34/`` and its top in ``txeq_g34/``, with
+the same files and the manifest ``doc/handoff_manifest_g34.txt``. The files keep the design names
+(``txeq_tile.*`` and ``txeq.*``), since a chip takes one grade, and the constraints are the
+grade's (``constraints/txeq_tile_g34.*.sdc`` and ``constraints/txeq_g34.*.sdc``). The grade's
+outline, pins and pin order are those of release 1.2, at both levels.
+
 
 Contents
 ========

@@ -561,6 +561,12 @@ Known limitations
 Release 1.2 is ECO 1 on release 1.1's top, with release 1.1's tile
 (``runs/release_1_2.rst``); the rows below name where it differs.
 
+Release 1.3 adds the 34 Gbps grade, which builds release 1.2's function
+whole at 882 ps on both levels, on release 1.2's outline, pins and pin order
+(``runs/release_1_3.rst``). A chip takes either grade in the same place, with
+the grade's own timing views and constraints. The rows below hold for both
+grades.
+
 Release 1.1 (``runs/release_1_1.rst``) is commit ``621958f``, built from a
 clean checkout: the release runs tile_release_3 and top_release_3 pass every
 check that applies, with the figures of the record runs tile_signoff_4 and

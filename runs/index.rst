@@ -61,6 +61,22 @@ eco1_drc_draws_3       24f903c  DRC, 14 seeds   n/a        n/a     n/a       n/a
 tile_signoff_7         114ad73  whole sign-off  +41.7      0       +10.7     n/a         0      3,566 um2
 top_signoff_7          114ad73  whole sign-off  +37.6      0       +10.0     n/a         0      5,852 um2
 eco1_signoff_4         114ad73  whole sign-off  +25.1      0       +11.5     n/a         0      5,922 um2
+g34_tile_1             7bd1759  GDS, sign-off   +28.8      0       +10.5     n/a         n/a    3,552 um2
+g34_top_1              b0d4c51  GDS, sign-off   +14.1      0       +11.9     n/a         n/a    5,825 um2
+g34_top_2              b0d4c51  GDS             +32.9      0       +12.0     n/a         n/a    n/a
+g34_top_3              7bd1759  GDS, sign-off   +28.3      0       +12.2     n/a         n/a    5,704 um2
+g34_top_4              8cdb1bc  record, stop.   +26.2      0       n/a       n/a         n/a    n/a
+g34_tile_record_1      540ba3d  record run      +28.8      0       +10.5     n/a         0      3,552 um2
+g34_top_record_1       bc9e3be  record run      +26.2      0       +12.4     n/a         0      5,791 um2
+g34_tile_record_2      2c12636  record run      +46.3      0       +10.5     n/a         0      3,552 um2
+g34_top_record_2       2c12636  record run      +58.1      0       +6.5      n/a         0      5,856 um2
+tile_signoff_8         2c12636  record run      +41.7      0       +10.7     n/a         0      3,566 um2
+top_signoff_8          2c12636  record run      +37.6      0       +10.0     n/a         0      5,852 um2
+eco1_signoff_5         2c12636  record run      +25.1      0       +11.5     n/a         0      5,922 um2
+g34_tile_signoff_1     2c12636  record run      +46.3      0       +10.5     n/a         0      3,552 um2
+g34_top_signoff_1      2c12636  record run      +58.1      0       +6.5      n/a         0      5,856 um2
+g34_tile_release_1     2c12636  release run     +46.3      0       +10.5     n/a         0      3,552 um2
+g34_top_release_1      2c12636  release run     +58.1      0       +6.5      n/a         0      5,856 um2
 =====================  =======  ==============  =========  ======  ========  ==========  =====  ============
 
 In tile_final_1 the flow's own figures were +2.1 ps (run 2); the row gives the sign-off timing of the
@@ -99,3 +115,16 @@ eco1_drc_draws_2, with its cache of placed clips; the seeds of eco1_drc_draws_3 
 started, and its tally of all 60 draws is from the same ``drc_windows.py``. Runs tile_signoff_7,
 top_signoff_7 and eco1_signoff_4 were made inside ``make signoff`` on a second clean build, of
 commit ``114ad73``, whose GDS files have the same SHA-256 (``runs/release_1_2.rst``).
+
+Runs g34_tile_1 to g34_top_record_2 are the 34 Gbps grade's, in ``runs/release_1_3.rst``. Runs
+g34_top_1 and g34_top_2 were made on the working tree over commit ``b0d4c51`` with the grade's
+first files, before its commit ``7bd1759``: the first with the base grade's pin script, the second
+with the pins placed from release 1.2's abstract by ``place_pin`` (52 pins 1 nm past the edge, so
+its final check failed), and its figures are the flow's own. The record run of g34_top_4 was
+stopped once its electrical check had failed, and wrote nothing. The record runs were made on the
+working build, one whole run at a time; g34_top_record_1 is the record run of g34_top_5 and
+g34_top_record_2 that of g34_top_6. A first clean build of commit ``08a5f6e`` was stopped after
+the tile's model check had failed at FF (``runs/release_1_3.rst``, Tile views).
+Runs tile_signoff_8 to g34_top_release_1 were made on the clean build of commit ``2c12636``
+(``runs/release_1_3.rst``): the five record runs inside ``make signoff``, then the grade's two
+release runs, the tile's beside the top's record run and the top's alone.

@@ -32,18 +32,18 @@ txeq_eco1,wire_length_um,826729
 txeq_g34,bench_max_latency_cycles,7
 txeq_g34,bench_report_interval_cycles,36
 txeq_g34,bench_symbols_per_cycle,640
-txeq_g34,cell_area_um2,5791.15
+txeq_g34,cell_area_um2,5855.66
 txeq_g34,core_area_um2,97105.5
 txeq_g34,die_area_um2,98298.6
 txeq_g34,excepted_endpoints,0
 txeq_g34,exceptions,2
-txeq_g34,hold_slack_ns,0.012383
+txeq_g34,hold_slack_ns,0.006514
 txeq_g34,period_ns,0.882
-txeq_g34,power_mw,256.138
-txeq_g34,setup_slack_ns,0.026188
-txeq_g34,synth_cells,17044
+txeq_g34,power_mw,255.737
+txeq_g34,setup_slack_ns,0.05808
+txeq_g34,synth_cells,17015
 txeq_g34,timed_endpoints,37768
-txeq_g34,wire_length_um,819184
+txeq_g34,wire_length_um,815810
 txeq_tile,bench_cycles,6056
 txeq_tile,cell_area_um2,3566.02
 txeq_tile,core_area_um2,5615.34
@@ -58,15 +58,15 @@ txeq_tile,synth_cells,21793
 txeq_tile,timed_endpoints,12156
 txeq_tile,wire_length_um,224039
 txeq_tile_g34,bench_cycles,6056
-txeq_tile_g34,cell_area_um2,3551.6
+txeq_tile_g34,cell_area_um2,3551.92
 txeq_tile_g34,core_area_um2,5615.34
 txeq_tile_g34,die_area_um2,5643.92
 txeq_tile_g34,excepted_endpoints,0
 txeq_tile_g34,exceptions,2
 txeq_tile_g34,hold_slack_ns,0.010504
 txeq_tile_g34,period_ns,0.882
-txeq_tile_g34,power_mw,22.0733
-txeq_tile_g34,setup_slack_ns,0.028842
+txeq_tile_g34,power_mw,22.0737
+txeq_tile_g34,setup_slack_ns,0.046316
 txeq_tile_g34,synth_cells,22051
 txeq_tile_g34,timed_endpoints,12156
-txeq_tile_g34,wire_length_um,216705
+txeq_tile_g34,wire_length_um,216696
