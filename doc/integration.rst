@@ -154,12 +154,14 @@ tile, and a clock slew of at most 28.7 ps and 26.3 ps at TT.
 
 ``aclk_en`` sets the phase of the AXI clock. It is high in the ``clk`` cycle
 before each rising edge of ``aclk``. It must never be high in two cycles in
-a row, and normally it alternates. It must come from a ``clk`` register in
-the clock generation block. Its budget is 470 ps, half the cycle for that
-block and half for the gate's enable. The block makes ``aclk`` from ``clk``
-with its own clock gate, so the AXI master must run on a clock with the same
-edges (every second ``clk`` edge, chosen by ``aclk_en``). Which parity of
-the cycle count the ``aclk`` edges fall on is free.
+a row, and it must alternate in every cycle in which ``rst_n`` is low. At
+other times it normally alternates and may pause. It must come from a
+``clk`` register in the clock generation block. Its budget is 470 ps, half
+the cycle for that block and half for the gate's enable. The block makes
+``aclk`` from ``clk`` with its own clock gate, so the AXI master must run on
+a clock with the same edges (every second ``clk`` edge, chosen by
+``aclk_en``). Which parity of the cycle count the ``aclk`` edges fall on is
+free.
 
 
 Resets and latency
@@ -538,6 +540,13 @@ and check.
      - the timing model at each corner, with the clock insertion delay
    * - ``LEVEL.scan.txt``
      - the scan description
+   * - ``LEVEL.spef``
+     - the parasitics of the routed layout, from the flow's own extraction,
+       which the models and the top's flat timing read
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode that sign-off ran on the level. They
+       source the sign-off command's helper for ``at_mean_arrival``, which
+       counts the port delays from the registers' mean clock arrival
 
 The models are written from the ``func`` constraints without their driving
 cells. Their delay arcs hold no on-chip derate, since the level above
@@ -545,9 +554,7 @@ applies its own 5%, while the setup and hold constraints already include it.
 Each clock to output has two timing groups, and the one with an
 ``sdf_cond`` holds the early delays.
 The top's models time the tiles from their netlists and both levels' own
-extracted parasitics, and their second line names the files read. The
-package holds no SPEF and no constraints. The budgets above are what the
-chip must meet.
+extracted parasitics, and their second line names the files read.
 
 The abstracts, the scan descriptions and the tile's models are also
 committed in ``views/``, and sign-off's ``rebuilt`` check compares them with

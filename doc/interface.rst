@@ -25,9 +25,11 @@ counts ``bc_tag`` on the same origin.
 
 Every rising edge of ``aclk`` is a rising edge of ``clk``. ``aclk`` rises at
 edge k exactly when ``aclk_en`` is high in cycle k, so AXI events are
-numbered in ``clk`` cycles as well. Normally ``aclk_en`` alternates and
-``aclk`` has a period of 1,882 ps. Which parity of the cycle count the
-``aclk`` edges fall on is set by ``aclk_en`` and is free.
+numbered in ``clk`` cycles as well. ``aclk_en`` is never high in two
+cycles in a row, and it alternates in every cycle in which ``rst_n`` is low.
+At other times it normally alternates, giving ``aclk`` a period of 1,882 ps,
+and may pause. Which parity of the cycle count the ``aclk`` edges fall on is
+set by ``aclk_en`` and is free.
 
 
 Ports of txeq
@@ -744,8 +746,10 @@ it has seen the valid ones.
      - none
      - if ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, go to write
        accept. Otherwise, if ``s_axi_arvalid`` is 1, go to read accept.
-       Writes win. The slave stays idle while an access left over from an
-       AXI reset is still running in the core
+       Writes win. The slave stays idle until an access left over from an
+       AXI reset has finished in the core (after its job's last cycle) or
+       has been discarded by a core reset (at edge j+1), and acts as above
+       from the next ``aclk`` edge
    * - write accept
      - ``awready``, ``wready``
      - the handshake completes, since the master keeps its valid outputs
@@ -791,11 +795,11 @@ is a sequencer job like an access to ``LMS_ENABLE``.
 
 The core latches every request it is given at edge E+1. The response
 (``bvalid`` with ``bresp``, or ``rvalid`` with ``rresp`` and ``rdata``) is
-presented from an ``aclk`` edge after the core has finished the job, or after
-E for an access that has no job, and is held until ``bready`` or ``rready``
-is sampled high. If the core is sampled not ready at an ``aclk`` edge while
-the slave waits for it, the response is SLVERR. ``rdata`` is 0 with every
-SLVERR.
+presented from an ``aclk`` edge after the core has finished the job, or at
+E itself for an access that has no job, and is held until ``bready`` or
+``rready`` is sampled high. If the core is sampled not ready at an ``aclk``
+edge while the slave waits for it, the response is SLVERR. ``rdata`` is 0
+with every SLVERR.
 
 The response latency is not fixed. An access waits at most about 71 cycles
 for the sequencer (see bc_ready), and the longest job after that takes 33
@@ -834,9 +838,10 @@ the tiles at edge j+3.
   cycles 1 to 128, row i at edge i+1.
 
 The core is ready in cycle k exactly when ``rst_n`` was sampled high at every
-edge from 0 to k-1 and k >= 130. An AXI access that is outstanding when a
-core reset starts completes with SLVERR, or with OKAY if the core had
-finished it before the reset. The testbench accepts either in that window.
+edge from 0 to k-1 and k >= 130. An access with a core job that is
+outstanding when a core reset starts completes with SLVERR, or with OKAY if
+the core had finished it before the reset. The testbench accepts either in
+that window. An access without a job keeps the response decoded at E.
 
 AXI reset
 ---------
@@ -849,7 +854,8 @@ AXI reset
 * An access accepted before the AXI reset still takes effect in the core,
   and its response is never given. After the reset ends, ``awready``,
   ``wready`` and ``arready`` stay low until the core has finished that
-  access.
+  access or a core reset has discarded it, as the idle state of the slave
+  gives.
 * The codes, ``bc_ready``, the accumulators and the core registers are not
   affected. From ECO 1 on this includes ``LMS_HOLD`` and ``RAIL``, so an AXI
   reset alone neither releases a held pin nor clears a flag.
@@ -932,8 +938,10 @@ Where requests meet
    * - an AXI access and the accumulator clear
      - SLVERR with no effect, until the core is ready in cycle 130.
    * - an AXI access and a core reset
-     - An outstanding access completes with SLVERR, or OKAY if the core
-       finished it first. New accesses get SLVERR until the core is ready.
+     - An outstanding access with a core job completes with SLVERR, or OKAY
+       if the core finished it first. An access without a job keeps the
+       response decoded at E. New accesses other than reads of ``ID`` and
+       ``PARAMS`` get SLVERR until the core is ready.
    * - an AXI access and an AXI reset
      - An accepted access completes in the core without a response. An
        access whose handshake had not completed is not accepted.

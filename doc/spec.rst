@@ -425,16 +425,17 @@ Clocks and resets
      - everything except the register block
    * - ``aclk``
      - generated on the output of the clock gate that ``aclk_en`` opens
-       every other cycle
      - 1,882 ps
      - AXI4-Lite slave
 
 ``aclk_en`` carries the AXI clock's phase across the boundary from the clock
 generation block in the notch. It is high in the ``clk`` cycle before each
-rising edge of ``aclk``. Because ``aclk`` is a generated clock of ``clk``,
-both share one tree and every path between them is timed like any other. The
-design has no clock-domain crossing. The constraints describe ``aclk`` with
-the edges 1, 2 and 5 of ``clk``. That is a divide by two which keeps the
+rising edge of ``aclk``, never in two cycles in a row, and it alternates in
+every cycle in which ``rst_n`` is low. At other times it normally alternates
+and may pause. Because ``aclk`` is a generated clock of ``clk``, both share
+one tree and every path between them is timed like any other. The design has
+no clock-domain crossing. The constraints describe ``aclk`` with the edges 1,
+2 and 5 of ``clk``. That is a divide by two which keeps the
 real high phase of ``clk``, as the gate passes one whole ``clk`` pulse.
 
 Both resets are synchronous and active low, and each is released on an edge
@@ -481,8 +482,9 @@ coefficient path holds four registers (the write-back register, two relays
 and the tile's input register), and the relays need not be reset. The tiles
 see the reset three edges late. Eight cycles cover those 3 + 4 stages with
 one to spare, so that any row in flight, or random state after power-up,
-drains into tiles that are still in reset. They also give the register block
-at least two ``aclk`` edges while ``rst_n`` is low.
+drains into tiles that are still in reset. Since ``aclk_en`` alternates
+while ``rst_n`` is low, they also give the register block at least two
+``aclk`` edges in the reset.
 
 AXI reset
 ---------
@@ -494,7 +496,8 @@ on unchanged. An access that the slave has already accepted still completes
 in the core, because the core latches every accepted request at the first
 ``clk`` edge after acceptance. Its response is dropped, and the slave keeps
 its ready outputs low after the reset until the core has finished that
-access, so the old access can never complete a new one (R2-3).
+access or a core reset has discarded it, so the old access can never
+complete a new one (R2-3).
 
 The core-side request register is therefore reset by ``rst_n`` alone. The
 first fix of DR-5 had it reset by either reset, and that version is what let
